@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it,
+each working concrete cases through it for one kind of fault: ordinary
+operation, limits and mode changes, and budgets. A second reading of the plan
+and the statement of work added cases 15 to 18. Every row below is fixed in
+the specification. The last column names the test or run that covers it; where
+that test does not exist yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Three bursts back to back with slots 0, 1 and 2: the descriptor holder
+       of half A takes burst 2's descriptor while burst 0 is still being
+       output, so burst 0 leaves tagged with slot 2.
+     - serious
+     - The slot travels with the burst through fit, trellis and traceback into
+       a slot register for each soft-memory region.
+     - Bench run ``workload``: back-to-back bursts with distinct slots, every
+       beat's slot checked.
+   * - 2
+     - At the first training step the destination is known but not the
+       source. Evaluating only the known branch picks state 2 (100 + 40) over
+       the right survivor 5 (104 + 12) and writes no competitor; at steps 3
+       and 87 an excluded state can win through modulo wrap.
+     - serious
+     - A valid bit for each state masks both compares. A known-destination
+       step compares every valid source into the one destination and writes
+       its competitor; a known-source step issues the one source into every
+       destination.
+     - Bench case ``pretrain`` against the model; full-scale case through
+       training and both tails.
+   * - 3
+     - Without the innovation covariance the metric keeps the cross-phase
+       noise correlation, and a burst with 100 times the noise gives the same
+       soft magnitudes.
+     - serious
+     - The fit forms Q and its Cholesky factor, and whitens samples and taps
+       with ``L^-1 (I - P1 z^-1 - P2 z^-2)``, scaled to a fixed noise level.
+     - Bench cases ``noise20db`` and ``phasecorr`` against the model.
+   * - 4
+     - The lane organization worked only at eight lanes.
+     - minor
+     - Two compare units at 16 lanes, a merge stage at 4.
+     - Trial synthesis record of the lane choice in ``runs/``.
+   * - 5
+     - ``rst_n`` falls just after the acknowledge enters the ``pclk``
+       synchronizer: a reset read-data register completes the read with zero
+       and no error. With ``presetn`` alone the held write address and data
+       reset inside the core's capture window.
+     - serious
+     - Only request and acknowledge flops are reset. Held address, data,
+       direction and read data have no reset and load only at handshake
+       points. An access whose acknowledge has crossed completes normally.
+     - Bench runs ``rst_core``, ``rst_apb`` and ``rst_min`` (each reset in
+       each cycle of a read and a write, both together, random start).
+   * - 6
+     - ``presetn`` rises between ``pclk`` edges, and the bridge first sees
+       ``psel`` and ``penable`` both high: it never completes, or completes in
+       reset.
+     - serious
+     - ``apb_pready`` is low in reset, and a transfer starts on ``apb_psel``
+       whatever ``apb_penable`` shows.
+     - Bench run ``rst_apb``: an access in the first cycle after ``presetn``
+       rises.
+   * - 7
+     - ``rst_n`` between the predictor words and the tap words of slot 2; the
+       next ``reuse`` of slot 2 mixes two bursts. Never-written slots read X.
+       An asynchronous reset can move a macro's control pins inside its setup
+       window.
+     - serious
+     - A valid bit for each slot, cleared by reset and at the start of a
+       rewrite, set by the last write; ``reuse`` of an invalid slot runs as
+       ``fit``; host reads of an invalid slot return 0. Macro control
+       registers are reset synchronously and their enables held low in scan.
+     - Bench runs ``rst_core`` (reset during a fit, then ``reuse``) and
+       ``reuse`` (``reuse`` of a slot never written). The four-state reset
+       simulation is not written yet.
+   * - 8
+     - Path metrics sized by the usual modulo bound drift from states held
+       through training, so an excluded state wins after training.
+     - serious
+     - Same as 2: valid bits, no exclusion by a large value.
+     - Full-scale case; mutants on the valid masks once they run.
+   * - 9
+     - ``irq`` is a ``pclk`` output while every register is in ``clk``; an
+       access during core reset waits for an acknowledge that never comes.
+     - serious
+     - Interrupt level and core reset state are synchronized into ``pclk``,
+       and ``irq`` comes from a ``pclk`` flop. Accesses while the core is in
+       reset complete with ``apb_pslverr``.
+     - Sign-off crossings and timing in ``func``; bench run ``rst_core``.
+   * - 10
+     - The plan had both ``scan_en`` and ``test_mode`` drive the clock gates'
+       test enable.
+     - minor
+     - ``scan_en`` drives the test enable; ``test_mode`` only bypasses the
+       reset synchronizers. The reset crossing entry is limited to ``func``,
+       with its own entry for ``shift``.
+     - Sign-off crossings in both modes; the scan shift simulation is not
+       written yet.
+   * - 11
+     - 84 APB pins need 81 um at two-track spacing and were planned in a 40 um
+       gap.
+     - serious
+     - APB pins on the north edge east of the predictor store, in a gap of at
+       least 100 um.
+     - Floorplan check script (pin sides, gap); global route overflow.
+   * - 12
+     - Metric-difference and soft memories back to back put the soft
+       memory's pins away from the traceback, with 1.0 to 1.4 mm write nets.
+     - serious
+     - Soft memory (FS, pins north) below the metric-difference memory (N,
+       pins south) against the east edge, both facing the traceback band.
+     - Placement picture and congestion map in ``runs/``.
+   * - 13
+     - 0.85 ns SRAM input hold at slow is the smallest table entry; with real
+       slews data pins need about 1.13 ns and address up to 1.38 ns.
+     - minor
+     - One delay cell budgeted for each driven input, macro clock at most
+       0.3 ns early, low macro clock slew, bit masks tied high.
+     - Sign-off hold at every corner, not run yet.
+   * - 14
+     - The stated core gave 48.5% with the plan's own cell estimate.
+     - minor
+     - Outline from (cell area + 431,125 um2) / 0.52 at the first synthesis.
+     - Floorplan check script (utilization).
+   * - 15
+     - With one competitor per merge, a flat channel leaves two of the three
+       bits of most symbols at the largest reliability: the competitor
+       differs in one bit, and later competitors trace back to the same
+       symbol.
+     - serious
+     - Each destination keeps the competitor with its difference and the best
+       opposite-bit difference for every bit on which the competitor agrees,
+       in 16 bits; two metric words a comparing step (232 of 256).
+     - Model and bench cases against the model; the per-bit differences are
+       in every case.
+   * - 16
+     - After ``rst_n`` alone, the synchronizer sends tap set n after burst n,
+       so every later burst pairs with the previous burst's taps, and no error
+       is raised.
+     - serious
+     - A tap set must come before its own burst. Samples that arrive with no
+       tap set held are accepted and dropped as an orphan burst, and a bad
+       burst drops its tap set with it.
+     - Bench run ``errors`` (orphan burst, then a good burst) and
+       ``rst_core``.
+   * - 17
+     - ``reuse`` could load stored whitened taps and ignore the new channel;
+       after 4.6 ms at 100 km/h the phase can turn by 138 degrees.
+     - serious
+     - ``reuse`` takes only the whitening matrices from the store and forms
+       the whitened taps from the burst's own taps.
+     - Bench case ``reuse`` with a changed channel.
+   * - 18
+     - The one-symbol state decides a symbol before a late echo arrives, so a
+       channel with h3 stronger than h0 loses about 7 dB, in the model too.
+     - serious
+     - The synchronizer must prefilter to minimum phase; the interface page
+       says so. No change to the block.
+     - The model's late-echo error rate, recorded as a known weakness.
