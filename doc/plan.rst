@@ -123,16 +123,22 @@ samples are::
     g[j] = A0 h[j] - A1 h[j-1] - A2 h[j-2],   j = 0..7   (h outside 0..5 is 0)
     w[k] = A0 r[k] - A1 r[k-1] - A2 r[k-2],   k = 0..147 (r[-1] = r[-2] = 0)
 
-each summed exactly, rounded by ``sw`` bits and saturated to 12 bits per
-component. Every rounding in the fit adds half an LSB and shifts right
+each summed exactly, rounded by ``sw + e`` bits and saturated to 12 bits per
+component. The extra shift ``e`` caps the gain at a high signal-to-noise
+ratio: it is the smallest e >= 0 for which the sum, over the eight taps, of
+the magnitudes of the real and imaginary sums of ``g`` stays below
+``1024 << (sw + e)`` on both phases. Without it the whitened samples clip at
+12 bits above about 32 dB, and the decisions fail. With it the noiseless part
+of every whitened sample stays below 1024, and the noise is then below 16
+units, so the soft values only grow. Every rounding in the fit adds half an LSB and shifts right
 (arithmetic), and every saturation clamps to the signed range of its width.
 
 **Modes.** ``fit`` runs all of the above and writes slot ``slot`` of the
 predictor store. ``bypass`` leaves the solve out: ``P1 = P2 = 0``, ``Q`` is the
 loaded R0, and the slot is written as for ``fit``. ``reuse`` of a valid slot
-reads ``A0``, ``A1``, ``A2`` and their exponent from the slot, forms the
-whitened taps from the burst's own ``h0`` to ``h5``, and writes the new taps
-back. The stored predictor therefore carries the noise statistics from frame to
+reads ``A0``, ``A1``, ``A2`` and their exponent ``sw`` from the slot, forms the
+whitened taps from the burst's own ``h0`` to ``h5`` with a new cap ``e``, and
+writes the new taps and word 11 back. The stored predictor therefore carries the noise statistics from frame to
 frame, while the channel is always the one that the synchronizer has just
 measured. ``reuse`` of an invalid slot runs as ``fit``.
 
@@ -154,7 +160,8 @@ store.
      - whitened taps g0 to g7, each 48 bits in the sample format, packed as one
        384-bit string from bit 0 of word 5
    * - 11
-     - bits 5:0 the exponent ``sw``, bits 13:8 the shift ``s``, other bits 0
+     - bits 5:0 the exponent ``sw``, bits 13:8 the shift ``s``, bits 21:16 the
+       cap ``e`` of this burst, other bits 0
 
 Every write sequence to a slot clears its valid bit first and sets it with its
 last write, so a slot cut off by ``rst_n`` is never reused.

@@ -237,15 +237,51 @@ def apply_filter(mats, sw, cur, prev1, prev2):
 ZERO_VEC = [(0, 0), (0, 0)]
 
 
-def whitened_taps(mats, sw, h):
+def filter_sums(mats, cur, prev1, prev2):
+    """Exact sums of A0 v[n] - A1 v[n-1] - A2 v[n-2] for one 2-vector."""
+    out = []
+    for p in range(2):
+        acc_re = 0
+        acc_im = 0
+        for sign, mat, vec in ((1, mats[0], cur), (-1, mats[1], prev1), (-1, mats[2], prev2)):
+            for q in range(2):
+                prod = cmul(mat[p][q], vec[q])
+                acc_re += sign * prod[0]
+                acc_im += sign * prod[1]
+        out.append((acc_re, acc_im))
+    return out
+
+
+def tap_sums(mats, h):
     taps = list(h) + [ZERO_VEC, ZERO_VEC]
-    g = []
+    sums = []
     for j in range(8):
         prev1 = taps[j - 1] if j >= 1 else ZERO_VEC
         prev2 = taps[j - 2] if j >= 2 else ZERO_VEC
         cur = taps[j] if j < 6 else ZERO_VEC
-        g.append(apply_filter(mats, sw, cur, prev1, prev2))
-    return g
+        sums.append(filter_sums(mats, cur, prev1, prev2))
+    return sums
+
+
+def gain_cap(sums, sw):
+    """Extra shift that keeps the noiseless whitened signal under 1024 on every component."""
+    top = 0
+    for p in range(2):
+        total = 0
+        for tap in sums:
+            total += abs(tap[p][0]) + abs(tap[p][1])
+        top = max(top, total)
+    extra = 0
+    while top >= (1024 << (sw + extra)):
+        extra += 1
+    return extra
+
+
+def whitened_taps(mats, sw, h):
+    sums = tap_sums(mats, h)
+    extra = gain_cap(sums, sw)
+    g = [[(sat12(rnd(re, sw + extra)), sat12(rnd(im, sw + extra))) for re, im in tap] for tap in sums]
+    return g, extra
 
 
 def whitened_samples(mats, sw, r):
@@ -288,14 +324,14 @@ def tap_words(g):
     return [(bits >> (64 * n)) & ((1 << 64) - 1) for n in range(6)]
 
 
-def make_record(mats, sw, shift, g):
+def make_record(mats, sw, shift, extra, g):
     a_zero, a_one, a_two = mats
     words = [pack_fields([a_zero[0][0][0], a_zero[1][0][0], a_zero[1][0][1], a_zero[1][1][0]])]
     for mat in (a_one, a_two):
         for p in range(2):
             words.append(pack_fields([mat[p][0][0], mat[p][0][1], mat[p][1][0], mat[p][1][1]]))
     words += tap_words(g)
-    words.append((sw & 0x3F) | ((shift & 0x3F) << 8))
+    words.append((sw & 0x3F) | ((shift & 0x3F) << 8) | ((extra & 0x3F) << 16))
     return words
 
 
@@ -341,10 +377,10 @@ def fit_burst(r, h, tsc, mode, stored=None):
         sw = A_FRAC + shift // 2
         out.update({"residuals": e, "cov": cov, "scaled": rs, "load": load, "p1": p1, "p2": p2,
                     "q": (q00, q10, q11), "factor": factor, "elim": elim})
-    g = whitened_taps(mats, sw, h)
-    w = whitened_samples(mats, sw, r)
-    out.update({"mats": mats, "sw": sw, "shift": shift, "g": g, "w": w,
-                "record": make_record(mats, sw, shift, g)})
+    g, extra = whitened_taps(mats, sw, h)
+    w = whitened_samples(mats, sw + extra, r)
+    out.update({"mats": mats, "sw": sw, "shift": shift, "extra": extra, "g": g, "w": w,
+                "record": make_record(mats, sw, shift, extra, g)})
     return out
 
 
