@@ -193,7 +193,10 @@ energy.
 
 A tap set must be sent after the previous burst's ``smp_last`` and before the
 first sample beat of its own burst. The block pairs a burst with the tap set
-that it holds when the burst's first beat arrives.
+that it holds when the burst's first beat arrives. A tap set is taken only into
+a free buffer half: while the half being filled already holds a tap set, or no
+half is free, ``tap_ready`` stays low. A first sample beat waits while a tap set
+is part-way in, so that the two stay paired.
 
 Soft-output stream
 ------------------
@@ -263,7 +266,8 @@ Registers
 Registers are 32 bits at word addresses. Every register is in the ``clk``
 domain, so an access takes a few ``pclk`` and ``clk`` cycles (see Host
 access). An access to an unlisted address, and a write to a read-only
-register, completes with ``apb_pslverr`` and changes nothing.
+register, completes with ``apb_pslverr`` and changes nothing. Every access
+that completes with ``apb_pslverr`` returns ``apb_prdata`` 0.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +344,9 @@ The APB side is a slave with wait states. A transfer starts at the first
 a setup phase that begins in the cycle when ``presetn`` rises is not lost. The
 bridge captures address, direction and write data, and completes the access
 with ``apb_pready`` high for one cycle, at the earliest four ``pclk`` cycles
-later. ``apb_pready`` is low while the bridge is in reset. A master must keep
+later. After ``presetn`` the bridge waits up to three ``pclk`` cycles for the
+core's reset state to cross before it fails an access with
+``apb_pslverr``. ``apb_pready`` is low while the bridge is in reset. A master must keep
 ``apb_psel`` high until ``apb_pready``, as APB requires.
 
 When the core reads ``STORE`` while the fit is writing or reading the
