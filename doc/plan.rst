@@ -138,7 +138,7 @@ predictor store. ``bypass`` leaves the solve out: ``P1 = P2 = 0``, ``Q`` is the
 loaded R0, and the slot is written as for ``fit``. ``reuse`` of a valid slot
 reads ``A0``, ``A1``, ``A2`` and their exponent ``sw`` from the slot, forms the
 whitened taps from the burst's own ``h0`` to ``h5`` with a new cap ``e``, and
-writes the new taps and word 11 back. The stored predictor therefore carries the noise statistics from frame to
+writes words 5 to 11 back. The stored predictor therefore carries the noise statistics from frame to
 frame, while the channel is always the one that the synchronizer has just
 measured. ``reuse`` of an invalid slot runs as ``fit``.
 

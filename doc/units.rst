@@ -88,7 +88,7 @@ Burst control
 ``eq_burst_ctrl`` takes halves in fill order. When half h is full, the fit is
 idle and the trellis is idle, it resolves the mode (``reuse`` of an invalid
 slot becomes ``fit`` and raises ``ev_reuse_miss``) and pulses ``fit_start``.
-When the fit pulses ``fit_release`` it pulses ``half_release[h]``. When the
+When the fit pulses ``buf_release`` it pulses ``half_release[h]``. When the
 fit raises ``fit_g_valid`` it pulses ``trellis_start``. When the trellis
 pulses ``trellis_done`` it starts the traceback, or holds the burst until the
 traceback is idle; a new fit is not started while a finished trellis is
@@ -124,9 +124,10 @@ Fit
    * - ``w_valid``, ``w_ready``, ``w_data[47:0]``
      - out, in
      - whitened samples w0 to w147 in order
-   * - ``release``
+   * - ``buf_release``
      - out
-     - pulse after the last buffer read of the burst
+     - pulse when the read of r147 returns; ``taps`` must stay stable until
+       then
    * - ``busy``
      - out
      - from ``start`` until w147 has been taken
