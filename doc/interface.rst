@@ -371,7 +371,7 @@ bypassed.
      - Minimum length
      - Effect
    * - ``rst_n`` alone
-     - 12 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer (80 ns at
+     - 12 ``clk`` cycles and 4 ``pclk`` cycles, whichever is longer (90 ns at
        the nominal clocks)
      - Every burst in the block is lost, the streams show ready low, no soft
        beat is driven, every register returns to its reset value and every
@@ -386,7 +386,7 @@ bypassed.
        the core, the core still carries out that one register access once.
        Core state and traffic are untouched.
    * - both
-     - the longer of the two
+     - each its own length, overlapping
      - both of the above
 
 After ``rst_n`` rises, the streams become ready at the earliest three ``clk``
