@@ -1,7 +1,7 @@
 // Monteria-EQ top level
 
 module monteria_eq #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
