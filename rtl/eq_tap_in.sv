@@ -103,7 +103,11 @@ module eq_tap_in (
       if (beat == 3'd0) begin
         half_tag0 <= tap_data[7:0];
       end else begin
-        half_taps0[48*tap_index +: 48] <= tap_data;
+        for (int n = 0; n < 6; n++) begin
+          if (tap_index == 3'(n)) begin
+            half_taps0[48*n +: 48] <= tap_data;
+          end
+        end
       end
     end
   end
@@ -116,7 +120,11 @@ module eq_tap_in (
       if (beat == 3'd0) begin
         half_tag1 <= tap_data[7:0];
       end else begin
-        half_taps1[48*tap_index +: 48] <= tap_data;
+        for (int n = 0; n < 6; n++) begin
+          if (tap_index == 3'(n)) begin
+            half_taps1[48*n +: 48] <= tap_data;
+          end
+        end
       end
     end
   end

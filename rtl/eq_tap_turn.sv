@@ -92,8 +92,12 @@ module eq_tap_turn (
       ready <= 1'b0;
     end else begin
       if (scale_valid) begin
-        turned[26 * scale_index +: 13] <= diff_scaled[20:8];
-        turned[26 * scale_index + 13 +: 13] <= sum_scaled[20:8];
+        for (int n = 0; n < 16; n++) begin
+          if (scale_index == 4'(n)) begin
+            turned[26 * n +: 13] <= diff_scaled[20:8];
+            turned[26 * n + 13 +: 13] <= sum_scaled[20:8];
+          end
+        end
       end
       if (start) begin
         ready <= 1'b0;

@@ -261,7 +261,11 @@ module eq_whiten (
                 busy <= 1'b1;
             end else begin
                 if (result_valid && !sample_mode) begin
-                    g_taps[48*result_count +: 48] <= result;
+                    for (int n = 0; n < 8; n++) begin
+                        if (result_count == 3'(n)) begin
+                            g_taps[48*n +: 48] <= result;
+                        end
+                    end
                     result_count <= result_count + 3'd1;
                     if (result_count == 3'(TAPS_OUT - 1)) begin
                         taps_done <= 1'b1;
