@@ -1,21 +1,58 @@
 {
   "top": "monteria_eq",
-  "files": ["rtl/*.sv"],
+  "files": [
+    "rtl/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "monteria_eq_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/*.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=rst_core",
+      "+test=rst_apb",
+      "+test=rst_min +seed=1",
+      "+test=errors",
+      "+test=backpressure +seed=3",
+      "+test=fullscale",
+      "+test=noise20db",
+      "+test=phasecorr",
+      "+test=reuse",
+      "+test=regs",
+      "+test=stress +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/eq_fit_model.py",
@@ -27,10 +64,21 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/monteria_eq.sdc"]},
-  "goal": {"figure": "bench_burst_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "A series-regulated mixed swing QuadRail 16x16+36-bit MAC",
-    "Energy-efficient 32x32-bit multiplier in tunable near-zero threshold CMOS"
-  ]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/monteria_eq.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_burst_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A series-regulated mixed swing QuadRail 16x16+36-bit MAC",
+      "Energy-efficient 32x32-bit multiplier in tunable near-zero threshold CMOS"
+    ]
+  }
 }
