@@ -31,6 +31,31 @@ name = "shift"
 sdc = ["constraints/monteria_eq.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# scan ports in functional mode: a quarter of the chain's clock period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.875]
+output_ns = [0.0, 1.875]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# clocks, resets and test pins: the same driver as the data ports
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# scan shift at 40 ns: every port keeps the tightest functional budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
 # scan ports are driven only in the scan shift mode
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

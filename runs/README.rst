@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at the slow corner
+(1.08 V, 125 C) with 5% OCV, the 4% aging derate and 225 ps setup
+uncertainty, with ideal clocks before the tree. Hold is not judged before the
+tree. Overflow is global-route overflow where a global route was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - lanes4, lanes8, lanes16
+     - ``0c7e987`` and after
+     - trial synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 1,029,754 / 1,076,188 / 1,356,606
+     - ``lane_trial.rst``
+   * - place1
+     - ``dd5ce80``
+     - global placement
+     - -0.329
+     - -10.6
+     - not judged
+     - not run
+     - not run
+     - 1,324,853
+     - ``place1.rst``
