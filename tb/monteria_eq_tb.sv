@@ -2203,8 +2203,9 @@ module monteria_eq_tb;
       "errors": test_errors();
       "backpressure": test_backpressure();
       "fullscale": begin
-        watchdog_ns = 400.0e3;
+        watchdog_ns = 500.0e3;
         play_checked("fullscale", 0, READY_HIGH);
+        play_checked("impulse", 0, READY_HIGH);
       end
       "noise20db": test_noise20db();
       "phasecorr": begin
