@@ -16,10 +16,12 @@ module eq_divider (
     localparam logic [1:0] IDLE = 2'd0;
     localparam logic [1:0] PREP = 2'd1;
     localparam logic [1:0] ITER = 2'd2;
+    localparam logic [1:0] LOAD = 2'd3;
 
     logic [1:0]  state;
     logic        recip_q;
     logic        negative;
+    logic [15:0] numerator_q;
     logic [15:0] magnitude;
     logic [1:0]  frac_q;
     logic [15:0] divisor_raw;
@@ -89,6 +91,7 @@ module eq_divider (
             state <= IDLE;
             recip_q <= 1'b0;
             negative <= 1'b0;
+            numerator_q <= '0;
             magnitude <= '0;
             frac_q <= '0;
             divisor_raw <= '0;
@@ -108,11 +111,16 @@ module eq_divider (
                     if (start) begin
                         recip_q <= recip;
                         negative <= numerator[15] & ~recip;
-                        magnitude <= numerator[15] ? 16'(-numerator) : numerator;
+                        numerator_q <= numerator;
                         frac_q <= frac_sel;
                         divisor_raw <= denominator;
-                        state <= PREP;
+                        state <= LOAD;
                     end
+                end
+                // Take the magnitude a cycle after the operands, off the register-file read path
+                LOAD: begin
+                    magnitude <= numerator_q[15] ? 16'(-numerator_q) : numerator_q;
+                    state <= PREP;
                 end
                 PREP: begin
                     divisor <= prep_divisor;
@@ -139,7 +147,6 @@ module eq_divider (
                         done <= 1'b1;
                     end
                 end
-                default: state <= IDLE;
             endcase
 
             // Saturate and sign the result as the last bit lands
