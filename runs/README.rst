@@ -39,3 +39,13 @@ tree. Overflow is global-route overflow where a global route was run.
      - not run
      - 1,324,853
      - ``place1.rst``
+   * - place2
+     - ``d48de8d``
+     - global placement, global route estimate
+     - -0.573
+     - -11.6
+     - not judged
+     - 33
+     - not run
+     - 1,318,719
+     - ``place2.rst``
