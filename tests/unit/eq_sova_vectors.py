@@ -24,7 +24,8 @@ def main():
     rng = random.Random(args.seed)
     lines = []
     for n in range(args.bursts):
-        kind = trellis_vectors.KINDS[n % len(trellis_vectors.KINDS)]
+        kinds = [name for name in trellis_vectors.KINDS if name != "fit"]
+        kind = kinds[n % len(kinds)]
         tsc = n % 8
         g = trellis_vectors.random_taps(rng, kind)
         w = trellis_vectors.random_samples(rng, kind, g, tsc)

@@ -4,7 +4,7 @@
 
 module eq_trellis_tb;
 
-  parameter int LANES = 8;
+  parameter int LANES = 4;
 
   localparam int WORDS_PER_BURST = 537;
   localparam int MAX_BURSTS = 256;

@@ -19,6 +19,11 @@ fi
 mkdir -p "$build"
 failed=0
 
+# Write the model vectors that the trellis and traceback benches read
+echo "== writing model vectors"
+python3 "$root/tests/unit/eq_trellis_vectors.py" || exit 1
+python3 "$root/tests/unit/eq_sova_vectors.py" || exit 1
+
 # Find modules in rtl/ by file name and the macro models in the PDK
 for bench in $benches; do
   bench=${bench%.sv}
@@ -39,7 +44,11 @@ for bench in $benches; do
   fi
 
   echo "== $bench: running"
-  if timeout "${BENCH_TIMEOUT:-600}" "$build/$bench/V$bench" > "$build/$bench.log" 2>&1 && grep -q "^PASS" "$build/$bench.log"; then
+  args=""
+  if [ "$bench" = eq_sova_tb ]; then
+    args="+vectors=$root/build/sova/sova_vectors.hex +vector_bursts=48"
+  fi
+  if timeout "${BENCH_TIMEOUT:-600}" "$build/$bench/V$bench" $args > "$build/$bench.log" 2>&1 && grep -q "^PASS" "$build/$bench.log"; then
     grep -E "^(ok|PASS)" "$build/$bench.log" | sed 's/^/   /'
     echo "PASS $bench"
   else
