@@ -322,6 +322,12 @@ issues one. At 16 lanes two destinations are issued a cycle into two compare
 units. At 4 lanes each destination's candidates arrive over two cycles into a
 merge stage.
 
+The lane count is 4, chosen by trial synthesis (the count nearest the
+32,000-cell estimate). At four lanes a full step takes 24 cycles and a
+one-destination step 10, so the trellis of a burst takes 3,127 cycles; the
+budget below is the plan at eight lanes, and the workload run measures 4,236
+cycles of burst latency and a 3,796-cycle interval at four.
+
 .. list-table:: Cycle budget at eight lanes
    :header-rows: 1
 
@@ -408,3 +414,28 @@ request left high by an access cut off by ``rst_n`` is never served twice.
 Scan uses mux-D flops with asynchronous reset. ``test_mode`` bypasses the
 reset synchronizers. There are eight chains, stitched by location: seven in
 ``clk`` and one in ``pclk``. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The data flow runs west to east. The core is sized from the synthesized cell
+area with scan flops (about 1,220,000 um2) and the 431,125 um2 of the six
+macros at 52% utilization, at a width of 1.5 times the height::
+
+    core area   = (cell area + 431,125 um2) / 0.52 = 3,177,000 um2
+    core height = sqrt(core area / 1.5) = 1,455 um
+    core width  = 1.5 x core height      = 2,183 um
+
+Buffers A and B take the north-west and south-west corners, with the west-edge
+stream pins, input logic and MAC array between them. The predictor store lies
+on the north edge east of buffer A, and the APB pins east of it in a gap of
+200 um. The decision memory lies on the south edge east of buffer B, with the
+clock, reset and scan pins in a 140 um gap between them. Against the east edge
+the metric-difference memory (N, pins south) stands above the soft memory
+(FS, pins north), with a 100 um traceback band between them and the soft pins
+on the east edge beside that band. The north row needs 1,611 um and the south
+row 1,439 um of the 2,183 um width. Every macro has a 10 um halo, no macro is
+rotated, every channel that macro pins face is at least 80 um wide, and the
+mouth of the traceback band carries a soft placement blockage. The scripts
+that draw this are in ``flow/``, and ``flow/README.rst`` lists the pins and the
+grid.
