@@ -1,9 +1,6 @@
 #!/usr/bin/env python3
 """Floorplan check
 
-Holds a floorplan DEF, and optionally the placed DEF, to the floorplan and scan
-targets set in flow/setup.tcl. Prints each check and exits with 1 on a miss.
-
     python3 scripts/check_floorplan.py build/flow/2_floorplan.def [--placed build/flow/3_place.def]
 """
 
@@ -144,7 +141,7 @@ def box_of(component, sizes, units):
     return (x, y, x + width, y + height)
 
 
-def side_of(pin, die, units):
+def side_of(pin, die):
     x, y = pin["x"], pin["y"]
     distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
     return min(distances, key=distances.get)
@@ -163,7 +160,7 @@ def check_floorplan(design, settings, sizes, checker, label):
 
     # Find each SRAM by master and instance name
     srams = {}
-    for role, (master, pattern, orient) in SRAMS.items():
+    for role, (master, pattern, _) in SRAMS.items():
         found = [name for name, item in design["components"].items()
                  if item["master"] == master and re.match(pattern, name.replace("\\", ""))]
         checker.check(len(found) == 1, f"{role} found once ({master})")
@@ -207,7 +204,7 @@ def check_floorplan(design, settings, sizes, checker, label):
             checker.check(gap >= channel, f"channel {where} the {role} {gap:.0f} um, at least {channel:g}")
 
     # Blockages
-    checker.check(any(soft for soft, box in design["blockages"]), "soft placement blockage at a channel mouth")
+    checker.check(any(soft for soft, _ in design["blockages"]), "soft placement blockage at a channel mouth")
 
     # Pin sides
     wrong = []
@@ -216,20 +213,20 @@ def check_floorplan(design, settings, sizes, checker, label):
             continue
         for pattern, side in SIDES:
             if re.match(pattern, name):
-                if pin["x"] is None or side_of(pin, die, 1) != side:
-                    wrong.append(f"{name} ({'unplaced' if pin['x'] is None else side_of(pin, die, 1)}, wants {side})")
+                if pin["x"] is None or side_of(pin, die) != side:
+                    wrong.append(f"{name} ({'unplaced' if pin['x'] is None else side_of(pin, die)}, wants {side})")
                 break
         else:
             wrong.append(f"{name} (no side given)")
     checker.check(not wrong, "every signal pin on its edge" + ("" if not wrong else ": " + ", ".join(wrong[:8])))
 
-    # APB pin gap east of the store
+    # APB pins in the gap east of the store
     apb = [design["pins"][name]["x"] / units for name in design["pins"] if name.startswith("apb_")]
-    gap = min(apb) - boxes["predictor store"][2] if apb else 0
-    checker.check(apb and max(apb) - boxes["predictor store"][2] >= float(settings["apb_pin_gap"]) * 0.5 and gap >= 0,
-                  f"APB pins east of the predictor store")
+    room = east - boxes["predictor store"][2]
+    checker.check(bool(apb) and min(apb) >= boxes["predictor store"][2] and room >= float(settings["apb_pin_gap"]),
+                  f"APB pins east of the predictor store, in a gap of {room:.0f} um")
     soft = [design["pins"][name]["y"] / units for name in design["pins"] if name.startswith("soft_")]
-    checker.check(soft and min(soft) >= boxes["soft reorder"][3] and max(soft) <= boxes["metric differences"][1],
+    checker.check(bool(soft) and min(soft) >= boxes["soft reorder"][3] and max(soft) <= boxes["metric differences"][1],
                   "soft pins beside the traceback band")
 
     # Layers
@@ -251,7 +248,6 @@ def check_floorplan(design, settings, sizes, checker, label):
 
 
 def check_utilization(design, sizes, settings, core, checker):
-    units = design["units"]
     area = 0.0
     for item in design["components"].values():
         width, height = sizes[item["master"]]
@@ -318,7 +314,7 @@ def trace_chains(design, checker, settings):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Floorplan check")
     parser.add_argument("floorplan", help="floorplan DEF")
     parser.add_argument("--placed", help="placed DEF, for the chains and the pins after placement")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "setup.tcl"))
