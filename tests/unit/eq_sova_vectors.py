@@ -38,6 +38,7 @@ def main():
         lines += ["%016x" % word for word in result["md"]]
         lines += ["%016x" % word for word in result["soft_words"]]
 
+    os.makedirs(os.path.dirname(args.out), exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("wrote %d bursts to %s" % (args.bursts, args.out))
