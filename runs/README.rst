@@ -49,3 +49,23 @@ tree. Overflow is global-route overflow where a global route was run.
      - not run
      - 1,318,719
      - ``place2.rst``
+   * - place3
+     - ``42be5f8``
+     - global placement
+     - -0.624
+     - -32.5
+     - not judged
+     - not kept
+     - not run
+     - not kept
+     - ``place3_place4.rst``
+   * - place4
+     - ``c18a677``
+     - global placement, global route estimate
+     - -0.590
+     - -6.4
+     - not judged
+     - 85
+     - not run
+     - 1,323,821
+     - ``place3_place4.rst``
