@@ -34,4 +34,4 @@ What followed. The placed timing meets the figure that the trial netlist
 needed (worst setup slack no worse than -0.375 ns). The lane stage and the
 ``soft_ready`` fan-out are the first RTL changes for the next step, and the
 traceback band's column is to be checked at global route. This run's picture
-was not kept; the picture in the README comes from the run after it.
+was not kept; the README's picture is that of place4.
