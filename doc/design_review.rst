@@ -82,14 +82,14 @@ that test does not exist yet, the row says so.
        ``fit``; host reads of an invalid slot return 0. Macro control
        registers are reset synchronously and their enables held low in scan.
      - Bench runs ``rst_core`` (reset during a fit, then ``reuse``) and
-       ``reuse`` (``reuse`` of a slot never written). The four-state reset
-       simulation is not written yet.
+       ``reuse`` (``reuse`` of a slot never written); the four-state reset
+       simulation (``scripts/check_reset_x.sh``).
    * - 8
      - Path metrics sized by the usual modulo bound drift from states held
        through training, so an excluded state wins after training.
      - serious
      - Same as 2: valid bits, no exclusion by a large value.
-     - Full-scale case; mutants on the valid masks once they run.
+     - Full-scale case; the mutant check in CI.
    * - 9
      - ``irq`` is a ``pclk`` output while every register is in ``clk``; an
        access during core reset waits for an acknowledge that never comes.
