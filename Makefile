@@ -33,7 +33,7 @@ CHECK_INPUTS := $(BUILD)/2_floorplan.def $(BUILD)/3_place.def scripts/check_floo
 CTS_INPUTS := $(BUILD)/3_place.odb flow/setup.tcl flow/post_place.tcl flow/cts.tcl $(SDC)
 ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/setup.tcl flow/post_place.tcl flow/route.tcl $(SDC)
 DROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/setup.tcl flow/post_place.tcl flow/droute.tcl
-ECO_INPUTS := $(BUILD)/5_route.odb flow/setup.tcl flow/post_place.tcl flow/eco.tcl $(SDC)
+ECO_INPUTS := $(BUILD)/5_route.odb flow/setup.tcl flow/post_place.tcl flow/eco_find.tcl flow/eco.tcl $(SDC)
 FINISH_INPUTS := $(BUILD)/5_eco.odb flow/setup.tcl flow/post_place.tcl flow/finish.tcl $(SDC)
 GDS_INPUTS := $(BUILD)/6_final.def flow/image.py
 
@@ -123,7 +123,9 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/route.sha
 $(BUILD)/5_route.odb: $(STAMPS)/droute.sha
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/5_route.log
 
+# Hold misses from extracted parasitics in a session of their own, then the patch on the routed file
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.sha
+	$(OPENROAD) flow/eco_find.tcl 2>&1 | tee $(LOGS)/5_eco_find.log
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish.sha

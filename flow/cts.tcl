@@ -66,6 +66,8 @@ clock_tree_synthesis \
     -distance_between_buffers $clock_buffer_distance \
     -apply_ndr none \
     -repair_clock_nets
+step "Hold each clock buffer to the fanout limit"
+puts "[split_wide_clock_nets $clock_max_fanout] clock buffers cloned"
 estimate_parasitics -placement
 detailed_placement
 write_db $build_dir/4_1_tree.odb
@@ -90,7 +92,14 @@ set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $regis
 set sram_target [expr {$mean_arrival - $sram_clock_lead}]
 puts [format "mean register arrival %.3f ns, SRAM clock target %.3f ns" $mean_arrival $sram_target]
 set tap_master [[ord::get_db] findMaster $sram_clock_buffer]
-set taps [ungated_clock_buffers clk]
+set taps {}
+set register_tree [ungated_clock_buffers clk]
+dict for {name height} [clock_buffer_heights $register_tree] {
+    if {$height <= $sram_tap_max_height} {
+        lappend taps [$block findInst $name]
+    }
+}
+puts "[llength $taps] of [llength $register_tree] register-tree buffers lie within $sram_tap_max_height levels of the sinks"
 set index 0
 foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -105,7 +114,7 @@ foreach iterm $sram_clock_pins {
         set tap_y [[$tap getBBox] yMin]
         set distance [expr {(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / double($units)}]
         set arrival [get_property [get_pins [$tap getName]/X] arrival_max_rise]
-        set cost [expr {abs($arrival + $sram_tap_delay + $distance * $sram_wire_delay - $sram_target)}]
+        set cost [expr {abs($arrival + $sram_tap_delay + $distance * $sram_wire_delay - $sram_target) + $distance * $sram_distance_cost}]
         if {$cost < $best_cost} {
             set best $tap
             set best_cost $cost
@@ -125,7 +134,8 @@ foreach iterm $sram_clock_pins {
     set place_y [expr {max([$core yMin], min([$core yMax] - 4000, $pin_y))}]
     $tap_inst setLocation $pin_x $place_y
     $tap_inst setPlacementStatus PLACED
-    puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed from [$best getName]"
+    puts [format "%s/%s fed from %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
+        [expr {(abs([[$best getBBox] xMin] - $pin_x) + abs([[$best getBBox] yMin] - $pin_y)) / double($units)}]]
     incr index
 }
 global_connect
@@ -154,10 +164,13 @@ estimate_parasitics -placement
 report_cts
 report_clock_latency -clocks clk -scenes slow
 
+# Design repair runs again after hold repair, since a delay cell on a long wire
+# breaks the SRAM input pins' slew limit (route1)
 step "Repair setup and hold at both corners"
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/4_check_placement.rpt
 global_connect

@@ -20,48 +20,27 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-# Hold endpoints below the margin in a mode, at both corners, with their slack
-proc hold_misses {mode margin} {
-    set ::SIGNOFF_MODE $mode
-    read_sdc $::sdc_file
-    set misses {}
-    foreach corner {fast slow} {
-        foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
-            set pin [get_full_name [get_property $path endpoint]]
-            set slack [get_property $path slack]
-            if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
-                dict set misses $pin $slack
-            }
-        }
-    }
-    return $misses
-}
-
-step "Extract parasitics"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-set setup_before [sta::worst_slack -corner slow -max]
-set hold_before [sta::worst_slack -corner fast -min]
-puts [format "routed, func: setup WNS %.3f ns, hold WNS %.3f ns" $setup_before $hold_before]
-
-# Collect the hold misses of both modes, each with the setup slack that a delay cell may spend
-step "Find hold misses in both modes"
+# The hold misses that eco_find.tcl read from extracted parasitics, with their setup slack
+step "Read the hold misses"
 set misses [dict create]
-foreach mode {func shift} {
-    dict for {pin slack} [hold_misses $mode $eco_hold_margin] {
-        if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
-            dict set misses $pin $slack
-        }
+set setups [dict create]
+set in [open $build_dir/5_eco_misses.tsv]
+gets $in header
+while {[gets $in line] >= 0} {
+    lassign [split $line \t] pin slack setup
+    if {![string is double -strict $slack]} {
+        error "5_eco_misses.tsv: unparsed line: $line"
     }
+    dict set misses $pin $slack
+    dict set setups $pin $setup
 }
-set ::SIGNOFF_MODE func
-read_sdc $sdc_file
+close $in
 puts "[dict size $misses] endpoints below the hold margin of $eco_hold_margin ns"
 
-# Patch only on request. Rerouting on the reloaded routed database has not converged
-# (run eco1 left 473,885 router violations after its first pass), so by default the
-# stage only reports and passes the routed database on.
-set patch [expr {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) eq "1"}]
+# Patch unless ECO_PATCH=0. The patch runs in a session that never extracted: after
+# extraction in the same session the router met the dropped patches everywhere (run eco1,
+# 473,885 violations after its first pass); from the reloaded file it converged (eco2)
+set patch [expr {!([info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) eq "0")}]
 dict for {pin slack} $misses {
     puts [format "hold miss %s: %.3f ns" $pin $slack]
 }
@@ -80,7 +59,7 @@ if {[dict size $misses] > 0 && $patch} {
             incr skipped
             continue
         }
-        set setup [get_property [get_pins $pin] slack_max]
+        set setup [dict get $setups $pin]
         set needed [expr {$eco_hold_margin - $slack}]
         set cells [expr {int(ceil($needed / $eco_delay_fast))}]
         if {$setup < $cells * $eco_delay_slow + $eco_setup_reserve} {
@@ -114,33 +93,25 @@ if {[dict size $misses] > 0 && $patch} {
     }
     puts "$touched nets to route again"
 
-    # Wires that end on an off-grid pin, of a port or an SRAM, come back from the database with
-    # diagonal steps that the router refuses (DRT-1010), so those nets are routed afresh too
-    set edge_nets 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-            continue
-        }
-        set off_grid [expr {[llength [$net getBTerms]] > 0}]
-        foreach iterm [$net getITerms] {
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                set off_grid 1
-            }
-        }
-        if {$off_grid} {
-            odb::dbWire_destroy [$net getWire]
-            incr edge_nets
-        }
-    }
-    puts "$edge_nets nets on ports and SRAM pins to route again"
     filler_placement $filler_cells
     global_connect
     detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+
+    # New wires can break antenna rules: repair and route again, as after detailed routing
+    set rounds 0
+    while {[check_antennas] && $rounds < 3} {
+        remove_fillers
+        repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+        filler_placement $filler_cells
+        global_connect
+        detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
+        incr rounds
+    }
     check_antennas -report_file $report_dir/5_eco_antenna.rpt
     write_db $build_dir/5_eco.odb
 } else {
     if {[dict size $misses] > 0} {
-        puts "[dict size $misses] hold misses left unpatched: set ECO_PATCH=1 to patch"
+        puts "[dict size $misses] hold misses left unpatched, since ECO_PATCH=0"
     } else {
         puts "routed hold meets the margin in both modes: no patch"
     }

@@ -15,9 +15,7 @@ write_def $build_dir/6_final.def
 write_verilog -remove_cells $filler_cells $build_dir/6_final.v
 
 step "Extract parasitics"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+extract_both_corners $build_dir/6_final.spef
 
 step "Report final timing"
 report_stage_timing $report_dir/6_final_timing.rpt

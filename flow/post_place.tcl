@@ -10,17 +10,27 @@ set clock_cluster_diameter 60
 set clock_buffer_distance 300
 set gate_root_offset 20.0
 set gate_root_pitch 12.0
+set clock_max_fanout 8
 
 # SRAM clock pins: a lead of 0.15 ns on the registers, within the 0.3 ns allowed,
-# with a first guess of the tap buffer's delay and of its wire per um
+# with a first guess of the tap buffer's delay and of its wire per um. Taps come from
+# the two lowest buffer levels, and each um to the pin costs as much as a miss of
+# sram_distance_cost ns: the placement estimate of a long tap wire was 0.26 ns slow
+# against the extracted one (route1, u_soft_memory fed from a second-level buffer)
 set sram_clock_lead 0.15
 set sram_clock_buffer sg13g2_buf_8
 set sram_tap_delay 0.12
 set sram_wire_delay 0.0004
+set sram_tap_max_height 1
+set sram_distance_cost 0.0002
 
-# Repair margins
+# Repair margins. A hold margin of 0.05 ns left -0.023 ns at the SRAM address pins after
+# extraction (route1), and the flow's wire estimates read slews and loads about a fifth
+# under the extracted ones, so design repair keeps a fifth in reserve
 set setup_margin 0.1
-set hold_margin 0.05
+set hold_margin 0.1
+set slew_margin 20
+set cap_margin 20
 
 # Routed hold ECO: sg13g2_dlygate4sd3_1 gives at least 0.24 ns at fast and at most
 # about 0.85 ns at slow with the late derate, and a patch keeps 0.3 ns of setup in reserve
@@ -59,6 +69,104 @@ proc clock_trunk_nets {} {
         }
     }
     return $trunk
+}
+
+# Give each clock buffer that drives more than the fanout limit clones beside it, with the
+# loads shared out in order of x, so no buffer level is added. The tree builder leaves the
+# root of a compact tree (pclk, a gated branch) driving all 16 buffers of its fourth level.
+proc split_wide_clock_nets {limit} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set clones 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        if {[llength $loads] <= $limit || $driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+            continue
+        }
+        set input_net [[$driver findITerm A] getNet]
+        set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+        set size [expr {int(ceil([llength $loads] / double($groups)))}]
+        set loads [lsort -integer -index 0 $loads]
+        for {set group 1} {$group < $groups} {incr group} {
+            set name [$driver getName]_split$group
+            set clone [odb::dbInst_create $block [$driver getMaster] $name]
+            set clone_net [odb::dbNet_create $block [$net getName]_split$group]
+            $clone_net setSigType CLOCK
+            [$clone findITerm A] connect $input_net
+            [$clone findITerm X] connect $clone_net
+            set sum_x 0
+            set sum_y 0
+            set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            foreach load $members {
+                lassign $load x y iterm
+                $iterm disconnect
+                $iterm connect $clone_net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $clone setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+            $clone setPlacementStatus PLACED
+            incr clones
+        }
+        puts "[$driver getName]: [llength $loads] loads shared with [expr {$groups - 1}] clones"
+    }
+    return $clones
+}
+
+# Buffer levels between each clock buffer and the sinks below it: 0 for a buffer that drives a sink
+proc clock_buffer_heights {buffers} {
+    set heights [dict create]
+    set members [dict create]
+    foreach inst $buffers {
+        dict set members [$inst getName] 1
+    }
+    set pending $buffers
+    while {[llength $pending]} {
+        set next {}
+        foreach inst $pending {
+            set net [[$inst findITerm X] getNet]
+            set height 0
+            set ready 1
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set load [$iterm getInst]
+                    if {![dict exists $members [$load getName]]} {
+                        continue
+                    }
+                    if {![dict exists $heights [$load getName]]} {
+                        set ready 0
+                        break
+                    }
+                    set height [expr {max($height, [dict get $heights [$load getName]] + 1)}]
+                }
+            }
+            if {$ready} {
+                dict set heights [$inst getName] $height
+            } else {
+                lappend next $inst
+            }
+        }
+        if {[llength $next] == [llength $pending]} {
+            error "clock buffer levels do not resolve: [llength $next] buffers in a loop"
+        }
+        set pending $next
+    }
+    return $heights
 }
 
 # Clock buffers reached from the clock port without passing a clock gate
@@ -100,4 +208,40 @@ proc report_stage_timing {file} {
     report_checks -path_delay min -scenes fast -group_path_count 1 -format end >> $file
     report_checks -path_delay min -scenes fast -fields {slew cap fanout} -digits 3 >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+# Append each SRAM clock pin's arrival at the slow corner, against the registers' mean
+proc report_sram_clock_offsets {file} {
+    set arrivals {}
+    foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock==1"] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
+            lappend arrivals $arrival
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set out [open $file a]
+    puts $out [format "\nSRAM clock pins at the slow corner, mean register arrival %.3f ns (%d registers)" $mean [llength $arrivals]]
+    foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13*" *] {
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            if {![regexp {^[AB]_CLK$} [get_property $pin lib_pin_name]]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            puts $out [format "  %-45s %.3f ns, %+.3f ns" [get_full_name $pin] $arrival [expr {$arrival - $mean}]]
+        }
+    }
+    close $out
+}
+
+# Extract the routed wires, write the SPEF and read it back at each corner: extraction in a
+# session with two corners annotates them unevenly (route1: setup 1.127 ns in the ECO stage,
+# 0.303 ns from its SPEF read at each corner, on one routed database)
+proc extract_both_corners {spef_file} {
+    global platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    write_spef $spef_file
+    read_spef -corner slow $spef_file
+    read_spef -corner fast $spef_file
 }

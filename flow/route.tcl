@@ -21,7 +21,7 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_co
 
 step "Repair design with routed parasitics"
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair_design.rpt
@@ -34,8 +34,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair_timing.rpt
 
+# A diode is a load, so design repair follows the antenna repair: in route1 a diode
+# took a net to fanout 9, and delay cells had broken slew limits
 step "Repair antennas"
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+
+step "Repair design after hold and antenna repair"
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_congestion_final.rpt
+check_antennas -report_file $report_dir/5_1_antenna.rpt
 check_placement -verbose -report_file_name $report_dir/5_check_placement.rpt
 
 # Plain fill cells before detailed routing, since decap cells break Metal1 spacing
@@ -50,3 +60,4 @@ estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 report_stage_timing $report_dir/5_1_grt_timing.rpt
+report_sram_clock_offsets $report_dir/5_1_grt_timing.rpt

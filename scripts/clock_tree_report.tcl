@@ -1,46 +1,9 @@
 # Core clock tree report
 
-set failures {}
-set report_lines {}
-
-proc say {text} {
-    lappend ::report_lines $text
-    puts $text
-}
-
-proc fail {text} {
-    lappend ::failures $text
-    say "FAIL: $text"
-}
-
-# Write the report and the verdict, and leave
-proc finish {} {
-    set verdict [expr {[llength $::failures] ? "FAIL" : "PASS"}]
-    say ""
-    say "CLOCK_TREE $verdict"
-    if {[info exists ::env(CLOCK_REPORT)]} {
-        set out [open $::env(CLOCK_REPORT) w]
-        puts $out [join $::report_lines \n]
-        close $out
-    }
-    exit [expr {$verdict eq "PASS" ? 0 : 1}]
-}
+source [file join [file dirname [file normalize [info script]]] report_common.tcl]
 
 try {
-    foreach name {CLOCK_ODB CLOCK_REPORT} {
-        if {![info exists ::env($name)]} {
-            error "$name is not set"
-        }
-    }
-    set odb_file [file normalize $::env(CLOCK_ODB)]
-    if {![file readable $odb_file]} {
-        error "cannot read $odb_file"
-    }
-
-    # Point setup.tcl at the database's own folder, so that it creates no folder in the flow's build
-    if {![info exists ::env(FLOW_BUILD)]} {
-        set ::env(FLOW_BUILD) [file dirname $odb_file]
-    }
+    set odb_file [report_database CLOCK_ODB CLOCK_REPORT]
     source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
     set clock_name clk
     set skew_limit 0.6
@@ -347,4 +310,4 @@ try {
 } on error {message} {
     fail "cannot measure the tree: $message"
 }
-finish
+finish CLOCK_TREE CLOCK_REPORT

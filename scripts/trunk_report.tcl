@@ -1,30 +1,6 @@
 # Core clock trunk report
 
-set failures {}
-set report_lines {}
-
-proc say {text} {
-    lappend ::report_lines $text
-    puts $text
-}
-
-proc fail {text} {
-    lappend ::failures $text
-    say "FAIL: $text"
-}
-
-# Write the report and the verdict, and leave
-proc finish {} {
-    set verdict [expr {[llength $::failures] ? "FAIL" : "PASS"}]
-    say ""
-    say "TRUNK $verdict"
-    if {[info exists ::env(TRUNK_REPORT)]} {
-        set out [open $::env(TRUNK_REPORT) w]
-        puts $out [join $::report_lines \n]
-        close $out
-    }
-    exit [expr {$verdict eq "PASS" ? 0 : 1}]
-}
+source [file join [file dirname [file normalize [info script]]] report_common.tcl]
 
 # Measure from a point to the nearest pin box, the larger of x and y, in database units
 proc pin_distance {x y boxes} {
@@ -78,20 +54,7 @@ proc wire_segments {wire} {
 }
 
 try {
-    foreach name {TRUNK_ODB TRUNK_REPORT} {
-        if {![info exists ::env($name)]} {
-            error "$name is not set"
-        }
-    }
-    set odb_file [file normalize $::env(TRUNK_ODB)]
-    if {![file readable $odb_file]} {
-        error "cannot read $odb_file"
-    }
-
-    # Point setup.tcl at the database's own folder, so that it creates no folder in the flow's build
-    if {![info exists ::env(FLOW_BUILD)]} {
-        set ::env(FLOW_BUILD) [file dirname $odb_file]
-    }
+    set odb_file [report_database TRUNK_ODB TRUNK_REPORT]
     source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
     set clock_name clk
     set allowed_layers {Metal4 Metal5}
@@ -310,4 +273,4 @@ try {
 } on error {message} {
     fail "cannot read the trunks: $message"
 }
-finish
+finish TRUNK TRUNK_REPORT
