@@ -149,13 +149,15 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sha
 	mv $(BUILD)/6_final.new.gds $@
 	klayout -zz -r flow/image.py -rd layout=$(BUILD)/6_final.def -rd png=$(REPORTS)/6_final.png
 
-# Everything to GDS, then the sign-off command and the project's own checks; a miss does not stop the others
+# Everything to GDS, then the sign-off command and the project's own checks; a miss does not stop the others.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := own-clock-tree own-trunk own-idle-ratio own-scan-shift own-floorplan own-reset-x
 .PHONY: $(OWN_CHECKS)
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(BUILD)/own
 	@start=$$(date +%s); status=0; \
-	signoff run signoff/monteria_eq.toml -j $(NUM_CORES) --out build/signoff/monteria_eq || status=1; \
+	signoff run signoff/monteria_eq.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/monteria_eq || status=1; \
 	for check in $(OWN_CHECKS); do \
 		if $(MAKE) --no-print-directory $$check > $(BUILD)/own/$$check.log 2>&1; then echo "$$check: PASS"; else echo "$$check: FAIL (see $(BUILD)/own/$$check.log)"; status=1; fi; \
 	done; \
