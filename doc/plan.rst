@@ -326,7 +326,9 @@ The lane count is 4, chosen by trial synthesis (the count nearest the
 32,000-cell estimate). At four lanes a full step takes 24 cycles and a
 one-destination step 10, so the trellis of a burst takes 3,127 cycles; the
 budget below is the plan at eight lanes, and the workload run measures 4,236
-cycles of burst latency and a 3,796-cycle interval at four.
+cycles of burst latency and a 3,796-cycle interval at four. The testbench
+holds the workload run to exactly these two figures, because the block's
+timing is deterministic, so a change that moves either must change them here.
 
 .. list-table:: Cycle budget at eight lanes
    :header-rows: 1

@@ -61,6 +61,10 @@ module monteria_eq_tb;
   // Figure limit for one burst and for the interval, in clk cycles
   localparam int BURST_LIMIT_CYCLES = 4666;
 
+  // Workload figures that the plan gives at four lanes, in clk cycles
+  localparam int PLAN_BURST_CYCLES = 4236;
+  localparam int PLAN_INTERVAL_CYCLES = 3796;
+
   // Soft-ready patterns
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -1227,6 +1231,8 @@ module monteria_eq_tb;
     burst_cycles = (record_last_soft_ns[first] - record_last_sample_ns[first]) / period_ns;
     note($sformatf("single burst: %0.0f cycles from last sample to last soft beat", burst_cycles));
     $display("FIGURE burst_cycles %0d", $rtoi(burst_cycles + 0.5));
+    if ($rtoi(burst_cycles + 0.5) != PLAN_BURST_CYCLES)
+      fail($sformatf("single burst took %0.0f cycles, the plan gives %0d", burst_cycles, PLAN_BURST_CYCLES));
     wait_idle("single burst");
 
     // Bursts back to back
@@ -1239,6 +1245,8 @@ module monteria_eq_tb;
     for (int seq = first + 1; seq <= last; seq++)
       note($sformatf("interval %0d: %0.0f cycles", seq - first, (record_last_soft_ns[seq] - record_last_soft_ns[seq - 1]) / period_ns));
     $display("FIGURE burst_interval_cycles %0d", $rtoi(interval_cycles + 0.5));
+    if ($rtoi(interval_cycles + 0.5) != PLAN_INTERVAL_CYCLES)
+      fail($sformatf("mean interval of %0.1f cycles, the plan gives %0d", interval_cycles, PLAN_INTERVAL_CYCLES));
     $display("FIGURE full_start_ns %0d", $rtoi(record_last_soft_ns[first]));
     $display("FIGURE full_end_ns %0d", $rtoi(record_last_soft_ns[last]));
     if (burst_cycles > BURST_LIMIT_CYCLES || interval_cycles > BURST_LIMIT_CYCLES)
