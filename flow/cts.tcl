@@ -81,14 +81,7 @@ estimate_parasitics -placement
 # Each SRAM clock pin gets a buffer of its own, fed from the ungated register tree
 # at the level whose arrival lies a little ahead of the registers' mean
 step "Hang the SRAM clock pins on the register tree"
-set register_arrivals {}
-foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock==1"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
-        lappend register_arrivals $arrival
-    }
-}
-set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set mean_arrival [lindex [mean_register_arrival clk] 0]
 set sram_target [expr {$mean_arrival - $sram_clock_lead}]
 puts [format "mean register arrival %.3f ns, SRAM clock target %.3f ns" $mean_arrival $sram_target]
 set tap_master [[ord::get_db] findMaster $sram_clock_buffer]

@@ -15,15 +15,7 @@ detailed_route -output_drc $report_dir/5_route_drc.rpt -output_maze $build_dir/5
 
 # Repair antennas again on the real wires, then route what changed
 step "Repair antennas on the routed wires"
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    remove_fillers
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
-    filler_placement $filler_cells
-    global_connect
-    detailed_route -output_drc $report_dir/5_route_drc.rpt -output_maze $build_dir/5_maze.log -verbose 1
-    incr rounds
-}
+repair_routed_antennas -output_drc $report_dir/5_route_drc.rpt -output_maze $build_dir/5_maze.log -verbose 1
 check_antennas -report_file $report_dir/5_antenna.rpt
 
 write_db $build_dir/5_route.odb

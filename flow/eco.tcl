@@ -98,15 +98,7 @@ if {[dict size $misses] > 0 && $patch} {
     detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
 
     # New wires can break antenna rules: repair and route again, as after detailed routing
-    set rounds 0
-    while {[check_antennas] && $rounds < 3} {
-        remove_fillers
-        repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
-        filler_placement $filler_cells
-        global_connect
-        detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
-        incr rounds
-    }
+    repair_routed_antennas -output_drc $report_dir/5_eco_drc.rpt -verbose 1
     check_antennas -report_file $report_dir/5_eco_antenna.rpt
     write_db $build_dir/5_eco.odb
 } else {

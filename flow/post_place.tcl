@@ -125,7 +125,7 @@ proc split_wide_clock_nets {limit} {
     return $clones
 }
 
-# Buffer levels between each clock buffer and the sinks below it: 0 for a buffer that drives a sink
+# Count the buffer levels from each clock buffer down to its sinks, 0 for a buffer that drives a sink
 proc clock_buffer_heights {buffers} {
     set heights [dict create]
     set members [dict create]
@@ -210,18 +210,23 @@ proc report_stage_timing {file} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
 
-# Append each SRAM clock pin's arrival at the slow corner, against the registers' mean
-proc report_sram_clock_offsets {file} {
+# Average the latest clock arrival over the registers of a clock, and count them
+proc mean_register_arrival {clock} {
     set arrivals {}
-    foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock==1"] {
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
         set arrival [get_property $pin arrival_max_rise]
         if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
             lappend arrivals $arrival
         }
     }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    return [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+}
+
+# Append each SRAM clock pin's arrival at the slow corner, against the registers' mean
+proc report_sram_clock_offsets {file} {
+    lassign [mean_register_arrival clk] mean count
     set out [open $file a]
-    puts $out [format "\nSRAM clock pins at the slow corner, mean register arrival %.3f ns (%d registers)" $mean [llength $arrivals]]
+    puts $out [format "\nSRAM clock pins at the slow corner, mean register arrival %.3f ns (%d registers)" $mean $count]
     foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13*" *] {
         foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
             if {![regexp {^[AB]_CLK$} [get_property $pin lib_pin_name]]} {
@@ -244,4 +249,25 @@ proc extract_both_corners {spef_file} {
     write_spef $spef_file
     read_spef -corner slow $spef_file
     read_spef -corner fast $spef_file
+}
+
+# Route again, after legalizing, what repair or antenna diodes changed
+proc update_global_route {congestion_report} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion_report
+}
+
+# Repair antennas on routed wires and route again, for at most three rounds
+proc repair_routed_antennas {args} {
+    global antenna_diode filler_cells
+    set rounds 0
+    while {[check_antennas] && $rounds < 3} {
+        remove_fillers
+        repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+        filler_placement $filler_cells
+        global_connect
+        detailed_route {*}$args
+        incr rounds
+    }
 }

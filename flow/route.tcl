@@ -22,17 +22,13 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_co
 step "Repair design with routed parasitics"
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair_design.rpt
+update_global_route $report_dir/5_congestion_repair_design.rpt
 
 step "Repair setup and hold with routed parasitics"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair_timing.rpt
+update_global_route $report_dir/5_congestion_repair_timing.rpt
 
 # A diode is a load, so design repair follows the antenna repair: in route1 a diode
 # took a net to fanout 9, and delay cells had broken slew limits
@@ -42,9 +38,7 @@ repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 step "Repair design after hold and antenna repair"
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_congestion_final.rpt
+update_global_route $report_dir/5_congestion_final.rpt
 check_antennas -report_file $report_dir/5_1_antenna.rpt
 check_placement -verbose -report_file_name $report_dir/5_check_placement.rpt
 
