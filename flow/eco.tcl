@@ -37,10 +37,11 @@ while {[gets $in line] >= 0} {
 close $in
 puts "[dict size $misses] endpoints below the hold margin of $eco_hold_margin ns"
 
-# Patch unless ECO_PATCH=0. The patch runs in a session that never extracted: after
-# extraction in the same session the router met the dropped patches everywhere (run eco1,
-# 473,885 violations after its first pass); from the reloaded file it converged (eco2)
-set patch [expr {!([info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) eq "0")}]
+# Patch only with ECO_PATCH=1. In a session that never extracted the router converges
+# (eco2, and route2: no violation), but on route2 it rerouted clock trunks onto Metal3 and
+# left 89 clock nets without whole parasitics at sign-off (signoff3), so by default the
+# stage reports and passes the routed file on
+set patch [expr {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) eq "1"}]
 dict for {pin slack} $misses {
     puts [format "hold miss %s: %.3f ns" $pin $slack]
 }
@@ -103,7 +104,7 @@ if {[dict size $misses] > 0 && $patch} {
     write_db $build_dir/5_eco.odb
 } else {
     if {[dict size $misses] > 0} {
-        puts "[dict size $misses] hold misses left unpatched, since ECO_PATCH=0"
+        puts "[dict size $misses] hold misses left unpatched: set ECO_PATCH=1 to patch"
     } else {
         puts "routed hold meets the margin in both modes: no patch"
     }
