@@ -109,3 +109,33 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - router 0, LVS clean, KLayout not finished
      - 1,428,655
      - ``route1.rst``
+   * - route2
+     - ``fecd323`` (ECO, finish, GDS at ``39635fc``)
+     - tree, global and detailed routing, extraction, GDS
+     - +0.306 (flow's extraction)
+     - 0.0
+     - +0.035 (flow)
+     - 0
+     - 0 router violations
+     - 1,433,924
+     - ``route2.rst``
+   * - signoff3
+     - ``39635fc``
+     - sign-off on route2 after the ECO patch, stopped
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - parasitics failed: 89 clock nets
+     - 1,433,946
+     - ``route2.rst``
+   * - signoff6
+     - ``6c1536d``
+     - whole sign-off run on route2, ECO not patched
+     - +0.132 (sign-off, func slow)
+     - 0.0
+     - +0.005 (func fast)
+     - 0
+     - router 0, LVS clean, KLayout two decks unfinished
+     - 1,433,924
+     - ``route2.rst``
