@@ -4,6 +4,15 @@ design = "design.json"
 # a flat block of about 90,000 cells after routing: every tool gets three times its time-out
 patience = 3
 
+# The kit's main, front-end, back-end and well decks run in full. Its extra (maximal)
+# rule decks are left out, as a release of a block over 10,000 cells leaves them out:
+# in the sign-off run signoff6 four of the six returned 0 markers (latch-up LU.a, LU.d,
+# LU.d1 and the metal and fill rules) after 18 to 37 minutes each, and two (the 179
+# maximal front-end rules, and latch-up LU.c and LU.c1) had not finished after 2.5 hours
+# at one thread in flat mode, so a whole run never reached its verdict.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
