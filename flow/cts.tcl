@@ -68,6 +68,8 @@ clock_tree_synthesis \
     -repair_clock_nets
 step "Hold each clock buffer to the fanout limit"
 puts "[split_wide_clock_nets $clock_max_fanout] clock buffers cloned"
+step "Move registers far from their branch buffer to a leaf"
+puts "[rehang_far_clock_sinks $clock_sink_max_distance $clock_max_fanout] registers moved to a leaf net"
 estimate_parasitics -placement
 detailed_placement
 write_db $build_dir/4_1_tree.odb

@@ -11,6 +11,10 @@ set clock_buffer_distance 300
 set gate_root_offset 20.0
 set gate_root_pitch 12.0
 set clock_max_fanout 8
+# A register that the tree builder hangs on a branch net this far from the branch's
+# buffer moves to the nearest leaf net below that branch (route2: u_burst_ctrl.sova_slot[2]
+# hung 666 um from a fifth-level buffer, 151.1 ps of clock slew at typ against 150)
+set clock_sink_max_distance 80.0
 
 # SRAM clock pins: a lead of 0.15 ns on the registers, within the 0.3 ns allowed,
 # with a first guess of the tap buffer's delay and of its wire per um. Taps come from
@@ -31,6 +35,11 @@ set setup_margin 0.1
 set hold_margin 0.1
 set slew_margin 20
 set cap_margin 20
+# At global route the reserve is two fifths: after detailed routing, single loads 187 um
+# from an a221oi_1 and a buf_1 read 1.139 ns at slow against 1.0, and an SRAM output
+# 66.5 fF against 64, where repair with a fifth in reserve had left them (route2, signoff6)
+set route_slew_margin 40
+set route_cap_margin 40
 
 # Routed hold ECO: sg13g2_dlygate4sd3_1 gives at least 0.24 ns at fast and at most
 # about 0.85 ns at slow with the late derate, and a patch keeps 0.3 ns of setup in reserve
@@ -123,6 +132,103 @@ proc split_wide_clock_nets {limit} {
         puts "[$driver getName]: [llength $loads] loads shared with [expr {$groups - 1}] clones"
     }
     return $clones
+}
+
+# Move each register that hangs on a branch net more than max_distance um from the net's
+# buffer to the nearest net below that branch which drives registers and has room under
+# the fanout limit, so it is clocked like its neighbours. Returns the number moved.
+proc rehang_far_clock_sinks {max_distance limit} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set registers {}
+        set branches {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $inst
+            } elseif {[$iterm isInputSignal]} {
+                if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                    lappend branches $inst
+                } elseif {![regexp {^sg13g2_(inv_|slgcp_|lgcp_)} [[$inst getMaster] getName]]} {
+                    lappend registers $iterm
+                }
+            }
+        }
+        if {$driver eq "" || ![llength $branches] || ![llength $registers]} {
+            continue
+        }
+        # Leaf nets below this branch: nets of buffers reached through buffers only
+        set leaves {}
+        set pending $branches
+        while {[llength $pending]} {
+            set buffer [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            set out [[$buffer findITerm X] getNet]
+            if {$out eq "NULL"} {
+                continue
+            }
+            set has_register 0
+            foreach iterm [$out getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[regexp {^sg13g2_buf_} $master]} {
+                    lappend pending [$iterm getInst]
+                } elseif {![regexp {^sg13g2_(inv_|slgcp_|lgcp_)} $master]} {
+                    set has_register 1
+                }
+            }
+            if {$has_register} {
+                lappend leaves $buffer
+            }
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        foreach iterm $registers {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($units)}]
+            if {$distance <= $max_distance} {
+                continue
+            }
+            set best ""
+            set best_distance $distance
+            foreach leaf $leaves {
+                set leaf_net [[$leaf findITerm X] getNet]
+                set loads 0
+                foreach load [$leaf_net getITerms] {
+                    if {[$load isInputSignal]} {
+                        incr loads
+                    }
+                }
+                if {$loads >= $limit} {
+                    continue
+                }
+                lassign [$leaf getLocation] leaf_x leaf_y
+                set leaf_distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($units)}]
+                if {$leaf_distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $leaf_distance
+                }
+            }
+            if {$best eq ""} {
+                puts [format "%s stays on %s, %.0f um from its buffer: no leaf below has room nearer" \
+                    [[$iterm getInst] getName] [$net getName] $distance]
+                continue
+            }
+            $iterm disconnect
+            $iterm connect [[$best findITerm X] getNet]
+            puts [format "%s moved from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] \
+                [$net getName] $distance [$best getName] $best_distance]
+            incr moved
+        }
+    }
+    return $moved
 }
 
 # Count the buffer levels from each clock buffer down to its sinks, 0 for a buffer that drives a sink

@@ -21,7 +21,7 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_co
 
 step "Repair design with routed parasitics"
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 update_global_route $report_dir/5_congestion_repair_design.rpt
 
 step "Repair setup and hold with routed parasitics"
@@ -37,7 +37,7 @@ repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
 
 step "Repair design after hold and antenna repair"
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 update_global_route $report_dir/5_congestion_final.rpt
 check_antennas -report_file $report_dir/5_1_antenna.rpt
 check_placement -verbose -report_file_name $report_dir/5_check_placement.rpt
