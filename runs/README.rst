@@ -139,3 +139,13 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - router 0, LVS clean, KLayout two decks unfinished
      - 1,433,924
      - ``route2.rst``
+   * - signoff7
+     - ``42621c8``
+     - whole sign-off run on route2, verdict SIGNOFF OPEN (clocks, electrical)
+     - +0.132 (sign-off, func slow)
+     - 0.0
+     - +0.005 (func fast)
+     - 0
+     - router 0, LVS clean, KLayout 0 markers (extra rule decks not run)
+     - 1,433,924
+     - ``route2.rst``

@@ -1,5 +1,5 @@
-route2: the second routed pass and the sign-off run signoff5
-=============================================================
+route2: the second routed pass and the sign-off runs on it
+==========================================================
 
 route2 took the place5 placement through the tree, routing and finish stages
 again, with the changes that the route1 sign-off run called for. Its stages ran
@@ -152,6 +152,27 @@ chain shifts, and the trunk report flags 11 Metal3 segments on 7 nets (one of
 135.4 um on ``clknet_3_5_0_clk_regs``). When this record was committed, KLayout DRC had found no
 marker in the front-end, back-end and well decks and in four of the six
 extra-rule decks; the other two were still running after 105 minutes.
+
+The sign-off run signoff7
+-------------------------
+
+signoff7 (commit ``42621c8``, 7 jobs, ``--record``) judged the same routed
+file again, with the kit's extra rule decks left out as a release of a block
+over 10,000 cells leaves them out (``[decks] extra_rules = false``; in
+signoff6 the maximal front-end deck and the latch-up deck for LU.c and LU.c1
+had not finished after 2.5 hours at one thread in flat mode). It reached its
+verdict in 2,081 s::
+
+    PASS  drc          3 of 3 items passed, 2064 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    PASS  lvs          14 of 14 items passed, 1882 s
+    SIGNOFF OPEN monteria_eq (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The DRC deck ran 590 KLayout rules (main, front-end, back-end and well decks)
+and found no marker. The open checks are the two of signoff6, with the same
+figures, under their ``signoff/pending`` rows. The run's figures are in
+``runs/signoff.csv``; its log is ``route2/signoff7.txt``.
 
 .. image:: route2/final.png
    :width: 480
