@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] post_place.tcl]
 
 step "Load the placement"
 load_stage $build_dir/3_place.odb
+scale_corner_capacitance
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells

@@ -41,6 +41,12 @@ set cap_margin 20
 set route_slew_margin 40
 set route_cap_margin 40
 
+# Sign-off reads the kit's nominal extraction rules and takes wires at 1.12 times their
+# capacitance at the slow corner and 0.88 times at the fast one. The flow's wire estimates
+# follow it: with nominal estimates, route3 read +0.184 ns of setup after its own extraction
+# and sign-off -0.091 ns, on paths where weak cells drive long wires.
+set corner_capacitance_scale {slow 1.12 fast 0.88}
+
 # Routed hold ECO: sg13g2_dlygate4sd3_1 gives at least 0.24 ns at fast and at most
 # about 0.85 ns at slow with the late derate, and a patch keeps 0.3 ns of setup in reserve
 set eco_hold_margin 0.05
@@ -229,6 +235,29 @@ proc rehang_far_clock_sinks {max_distance limit} {
         }
     }
     return $moved
+}
+
+# Set the platform's layer and wire parasitics again at each corner, with their
+# capacitance scaled as sign-off scales it
+proc scale_corner_capacitance {} {
+    global platform_dir corner_capacitance_scale
+    set file [open $platform_dir/setRC.tcl]
+    set lines [split [read $file] "\n"]
+    close $file
+    set count 0
+    foreach line $lines {
+        if {![regexp {^(set_(layer|wire)_rc .*-capacitance )(\S+)(.*)$} $line -> head kind capacitance tail]} {
+            continue
+        }
+        dict for {corner scale} $corner_capacitance_scale {
+            eval "$head[expr {$capacitance * $scale}]$tail -corner $corner"
+        }
+        incr count
+    }
+    if {$count == 0} {
+        error "no capacitance found in $platform_dir/setRC.tcl"
+    }
+    puts "$count layer and wire capacitances scaled at each corner: $corner_capacitance_scale"
 }
 
 # Count the buffer levels from each clock buffer down to its sinks, 0 for a buffer that drives a sink

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] post_place.tcl]
 step "Load the clock tree"
 set ::clock_tree_built 1
 load_stage $build_dir/4_cts.odb
+scale_corner_capacitance
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
 
