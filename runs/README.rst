@@ -149,3 +149,13 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - router 0, LVS clean, KLayout 0 markers (extra rule decks not run)
      - 1,433,924
      - ``route2.rst``
+   * - route3
+     - ``9163f67``, clean checkout, ``make signoff``
+     - every stage to GDS, whole sign-off run (SIGNOFF FAIL: slack, a stale clocks row), own checks; 157 minutes
+     - -0.091 (sign-off, func slow; +0.184 flow's extraction)
+     - -0.177
+     - +0.044 (func fast)
+     - 0
+     - router 0, LVS clean, KLayout 0 markers (extra rule decks not run)
+     - 1,435,011
+     - ``route3.rst``
