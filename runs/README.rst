@@ -159,3 +159,13 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - router 0, LVS clean, KLayout 0 markers (extra rule decks not run)
      - 1,435,011
      - ``route3.rst``
+   * - route4
+     - ``c3bd9ed``
+     - tree to GDS, whole sign-off run (SIGNOFF FAIL: slack), own checks
+     - -0.013 (sign-off, func slow; +0.314 flow's extraction)
+     - -0.024
+     - +0.047 (func fast)
+     - 0
+     - router 0, LVS clean, KLayout 0 markers (extra rule decks not run)
+     - 1,440,312
+     - ``route4.rst``
