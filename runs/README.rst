@@ -169,3 +169,13 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - router 0, LVS clean, KLayout 0 markers (extra rule decks not run)
      - 1,440,312
      - ``route4.rst``
+   * - signoff9
+     - ``1c97c67``
+     - whole sign-off run on route4, verdict SIGNOFF OPEN (slack, electrical)
+     - -0.013 (sign-off, func slow)
+     - -0.024
+     - +0.047 (func fast)
+     - 0
+     - router 0, LVS clean, KLayout 0 markers (extra rule decks not run)
+     - 1,440,312
+     - ``route4.rst``

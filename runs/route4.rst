@@ -98,5 +98,19 @@ works on this block (its reroute moved clock trunks and left clock nets
 without whole parasitics, ``route2.rst``). Both targets stay pending with
 route4's figures.
 
+The sign-off run signoff9
+-------------------------
+
+signoff9 (commit ``1c97c67``, 7 jobs, ``--record``) judged route4's files
+again with the slack, electrical and trunk rows of that commit, in 2,323 s::
+
+    OPEN  electrical   17 of 19 items passed, 392 s
+    OPEN  slack        38 of 39 items passed, 407 s
+    PASS  lvs          14 of 14 items passed, 2136 s
+    PASS  drc          3 of 3 items passed, 2309 s
+    SIGNOFF OPEN monteria_eq (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv`` and its log in ``route4/signoff9.txt``.
+
 .. image:: route4/final.png
    :width: 480
