@@ -33,7 +33,7 @@ CHECK_INPUTS := $(BUILD)/2_floorplan.def $(BUILD)/3_place.def scripts/check_floo
 CTS_INPUTS := $(BUILD)/3_place.odb flow/setup.tcl flow/post_place.tcl flow/cts.tcl $(SDC)
 ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/setup.tcl flow/post_place.tcl flow/route.tcl $(SDC)
 DROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/setup.tcl flow/post_place.tcl flow/droute.tcl
-ECO_INPUTS := $(BUILD)/5_route.odb flow/setup.tcl flow/post_place.tcl flow/eco_find.tcl flow/eco.tcl $(SDC)
+ECO_INPUTS := $(BUILD)/5_route.odb flow/setup.tcl flow/post_place.tcl flow/extract.tcl flow/eco.tcl $(SDC)
 FINISH_INPUTS := $(BUILD)/5_eco.odb flow/setup.tcl flow/post_place.tcl flow/finish.tcl $(SDC)
 GDS_INPUTS := $(BUILD)/6_final.def flow/image.py
 
@@ -123,10 +123,25 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/route.sha
 $(BUILD)/5_route.odb: $(STAMPS)/droute.sha
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-# Hold misses from extracted parasitics in a session of their own, then the patch on the routed file
+# Repair rounds on the routed database, each against its own extraction, until the
+# margins hold or the rounds run out; extraction drops the router's patches from the
+# database in memory, so it runs in a session of its own
+ECO_ROUNDS := $(shell sed -n 's/^set eco_rounds //p' flow/post_place.tcl)
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.sha
-	$(OPENROAD) flow/eco_find.tcl 2>&1 | tee $(LOGS)/5_eco_find.log
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
+	rm -rf $(BUILD)/eco && mkdir -p $(BUILD)/eco
+	cp $(BUILD)/5_route.odb $(BUILD)/eco/round0.odb
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		last=$$((round - 1)); \
+		EXTRACT_ODB=$(BUILD)/eco/round$$last.odb EXTRACT_SPEF=$(BUILD)/eco/round$$last \
+			$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_eco_extract$$last.log; \
+		ECO_IN=$(BUILD)/eco/round$$last.odb ECO_OUT=$(BUILD)/eco/round$$round.odb ECO_SPEF=$(BUILD)/eco/round$$last \
+			ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco$$round.log; \
+		rm -f $(BUILD)/eco/round$$last*.spef; \
+		ln -sfn round$$round.odb $(BUILD)/eco/last.odb; \
+		if [ -e $(BUILD)/eco/round$$round.odb.done ]; then break; fi; \
+		if [ $$round = $(ECO_ROUNDS) ]; then echo "eco: margins still missed after $(ECO_ROUNDS) rounds, see $(LOGS)/5_eco$$round.log"; fi; \
+	done
+	cp $(BUILD)/eco/last.odb $@
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish.sha
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
@@ -148,6 +163,19 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sha
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 	mv $(BUILD)/6_final.new.gds $@
 	klayout -zz -r flow/image.py -rd layout=$(BUILD)/6_final.def -rd png=$(REPORTS)/6_final.png
+
+# The flow's timing of the final database in each mode at each corner, from its own
+# extraction read as sign-off reads it, one session each
+.PHONY: correlate
+correlate: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/correlate
+	EXTRACT_ODB=$(BUILD)/6_final.odb EXTRACT_SPEF=$(BUILD)/correlate/final $(OPENROAD) flow/extract.tcl > $(LOGS)/correlate_extract.log 2>&1
+	printf 'mode\tcorner\tsetup_wns\tsetup_tns\thold_wns\thold_tns\tworst_slew_ns\tworst_cap_ff\tslew_misses\tcap_misses\n' > $(REPORTS)/correlate.tsv
+	for mode in func shift; do for corner in slow typ fast; do \
+		FLOW_CORNER=$$corner SIGNOFF_MODE=$$mode TIMING_ODB=$(BUILD)/6_final.odb TIMING_SPEF=$(BUILD)/correlate/final_$$corner.spef \
+			TIMING_TABLE=$(REPORTS)/correlate.tsv $(OPENROAD) flow/corner_timing.tcl > $(LOGS)/correlate_$${mode}_$$corner.log 2>&1; \
+	done; done
+	cat $(REPORTS)/correlate.tsv
 
 # Everything to GDS, then the sign-off command and the project's own checks; a miss does not stop the others.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.

@@ -82,66 +82,25 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # Each SRAM clock pin gets a buffer of its own, fed from the ungated register tree
-# at the level whose arrival lies a little ahead of the registers' mean
 step "Hang the SRAM clock pins on the register tree"
-set mean_arrival [lindex [mean_register_arrival clk] 0]
-set sram_target [expr {$mean_arrival - $sram_clock_lead}]
-puts [format "mean register arrival %.3f ns, SRAM clock target %.3f ns" $mean_arrival $sram_target]
 set tap_master [[ord::get_db] findMaster $sram_clock_buffer]
-set taps {}
-set register_tree [ungated_clock_buffers clk]
-dict for {name height} [clock_buffer_heights $register_tree] {
-    if {$height <= $sram_tap_max_height} {
-        lappend taps [$block findInst $name]
-    }
-}
-puts "[llength $taps] of [llength $register_tree] register-tree buffers lie within $sram_tap_max_height levels of the sinks"
+set source [lindex [ungated_clock_buffers clk] 0]
 set index 0
 foreach iterm $sram_clock_pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    set best_cost 1e9
-    foreach tap $taps {
-        set net [[$tap findITerm X] getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] > 7} {
-            continue
-        }
-        set tap_x [[$tap getBBox] xMin]
-        set tap_y [[$tap getBBox] yMin]
-        set distance [expr {(abs($tap_x - $pin_x) + abs($tap_y - $pin_y)) / double($units)}]
-        set arrival [get_property [get_pins [$tap getName]/X] arrival_max_rise]
-        set cost [expr {abs($arrival + $sram_tap_delay + $distance * $sram_wire_delay - $sram_target) + $distance * $sram_distance_cost}]
-        if {$cost < $best_cost} {
-            set best $tap
-            set best_cost $cost
-        }
-    }
-    if {$best eq ""} {
-        error "no register-tree buffer can feed [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    set name sram_clock_tap_$index
-    set tap_inst [odb::dbInst_create $block $tap_master $name]
-    set tap_net [odb::dbNet_create $block ${name}_net]
+    set tap_inst [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
+    set tap_net [odb::dbNet_create $block sram_clock_tap_${index}_net]
     $tap_net setSigType CLOCK
-    [$tap_inst findITerm A] connect [[$best findITerm X] getNet]
+    [$tap_inst findITerm A] connect [[$source findITerm X] getNet]
     [$tap_inst findITerm X] connect $tap_net
     $iterm connect $tap_net
-    set core [$block getCoreArea]
-    set place_y [expr {max([$core yMin], min([$core yMax] - 4000, $pin_y))}]
-    $tap_inst setLocation $pin_x $place_y
     $tap_inst setPlacementStatus PLACED
-    puts [format "%s/%s fed from %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
-        [expr {(abs([[$best getBBox] xMin] - $pin_x) + abs([[$best getBBox] yMin] - $pin_y)) / double($units)}]]
     incr index
 }
+tune_sram_clock_taps -placement
 global_connect
 detailed_placement
 estimate_parasitics -placement
-foreach iterm $sram_clock_pins {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    puts [format "%-40s arrival %.3f ns, %.3f ns from the register mean" [get_full_name $pin] \
-        [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] - $mean_arrival}]]
-}
+report_sram_clock_offsets $report_dir/4_sram_clock_taps.rpt
 
 # Trunk nets run on Metal4 and Metal5 at twice the minimum width and spacing
 step "Give the trunk its routing rule"

@@ -1,114 +1,171 @@
-# Timing ECO on the routed database
+# Routed ECO round
 
 source [file join [file dirname [info script]] post_place.tcl]
 
-step "Load the routed database"
+set in_odb $::env(ECO_IN)
+set out_odb $::env(ECO_OUT)
+set spef_prefix $::env(ECO_SPEF)
+set round $::env(ECO_ROUND)
+
+step "Load [file tail $in_odb] with its extracted parasitics"
 set ::clock_tree_built 1
-load_stage $build_dir/5_route.odb
+load_stage $in_odb
+set corner_spefs [list slow ${spef_prefix}_slow.spef fast ${spef_prefix}_fast.spef]
+read_signoff_constraints $corner_spefs
 set_routing_layers -signal Metal2-$max_signal_layer -clock $trunk_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 
-# Name and place of every pin on a net
-proc net_pins {net} {
-    set pins {}
+# Judge the round against the margins, in both modes
+proc eco_misses {} {
+    global eco_setup_margin eco_hold_margin
+    set misses {}
+    foreach mode {func shift} {
+        set ::SIGNOFF_MODE $mode
+        read_mode_constraints
+        foreach corner {slow fast} {
+            set setup [sta::worst_slack -corner $corner -max]
+            set hold [sta::worst_slack -corner $corner -min]
+            puts [format "round timing, %s %s: setup %.3f ns, hold %.3f ns" $mode $corner $setup $hold]
+            if {$setup < $eco_setup_margin} {
+                lappend misses "setup $mode $corner [format %.3f $setup]"
+            }
+            if {$hold < $eco_hold_margin} {
+                lappend misses "hold $mode $corner [format %.3f $hold]"
+            }
+        }
+    }
+    set ::SIGNOFF_MODE func
+    read_mode_constraints
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    puts [format "round electrical: worst slew %.3f ns against %.3f, %d slew and %d capacitance misses" \
+        [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}] [sta::max_slew_check_limit] $slews $caps]
+    if {[sta::max_slew_check_slack] < [sta::max_slew_check_limit] * $::eco_slew_margin / 100.0} {
+        lappend misses "slew [format %.3f [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}]]"
+    }
+    if {$caps > 0} {
+        lappend misses "capacitance $caps pins"
+    }
+    return $misses
+}
+
+step "Check the margins"
+set misses [eco_misses]
+if {![llength $misses]} {
+    puts "ECO round $round: the margins hold, nothing to repair"
+    file copy -force $in_odb $out_odb
+    set out [open $out_odb.done w]
+    close $out
+    return
+}
+puts "ECO round $round: [join $misses {; }]"
+
+# Leave the clock network as built: its nets, their drivers and every cell they clock
+step "Hold the clock network"
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    lappend clock_nets $net
+    set_dont_touch [get_nets [$net getName]]
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
     }
-    return [lsort $pins]
+}
+puts "[llength $clock_nets] clock nets held"
+set clock_wires [dict create]
+foreach net $clock_nets {
+    dict set clock_wires [$net getName] [wire_digest $net]
 }
 
-# The hold misses that eco_find.tcl read from extracted parasitics, with their setup slack
-step "Read the hold misses"
-set misses [dict create]
-set setups [dict create]
-set in [open $build_dir/5_eco_misses.tsv]
-gets $in header
-while {[gets $in line] >= 0} {
-    lassign [split $line \t] pin slack setup
-    if {![string is double -strict $slack]} {
-        error "5_eco_misses.tsv: unparsed line: $line"
-    }
-    dict set misses $pin $slack
-    dict set setups $pin $setup
+# Record every cell and pin, so that only what the repair changes moves and is routed again
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
-close $in
-puts "[dict size $misses] endpoints below the hold margin of $eco_hold_margin ns"
-
-# Patch only with ECO_PATCH=1. In a session that never extracted the router converges
-# (eco2, and route2: no violation), but on route2 it rerouted clock trunks onto Metal3 and
-# left 89 clock nets without whole parasitics at sign-off (signoff3), so by default the
-# stage reports and passes the routed file on
-set patch [expr {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) eq "1"}]
-dict for {pin slack} $misses {
-    puts [format "hold miss %s: %.3f ns" $pin $slack]
+foreach net [$block getNets] {
+    set pins_before([$net getName]) [net_pins $net]
 }
-if {[dict size $misses] > 0 && $patch} {
-    step "Put delay cells in front of the hold misses"
-    remove_fillers
-    foreach net [$block getNets] {
-        set pins_before([$net getName]) [net_pins $net]
-    }
-    global_route -start_incremental
-    set index 0
-    set skipped 0
-    dict for {pin slack} $misses {
-        if {[llength [get_pins -quiet $pin]] != 1} {
-            puts [format "skip %s: hold %.3f ns at a port" $pin $slack]
-            incr skipped
-            continue
-        }
-        set setup [dict get $setups $pin]
-        set needed [expr {$eco_hold_margin - $slack}]
-        set cells [expr {int(ceil($needed / $eco_delay_fast))}]
-        if {$setup < $cells * $eco_delay_slow + $eco_setup_reserve} {
-            puts [format "skip %s: hold %.3f ns, setup %.3f ns leaves no room" $pin $slack $setup]
-            incr skipped
-            continue
-        }
-        for {set count 0} {$count < $cells} {incr count} {
-            insert_buffer -buffer_cell $eco_delay_cell -load_pins [get_pins $pin] \
-                -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-            incr index
-        }
-        puts [format "%s: hold %.3f ns, setup %.3f ns, %d delay cells" $pin $slack $setup $cells]
-    }
-    puts "$index delay cells inserted, $skipped endpoints skipped"
-    detailed_placement
-    global_route -end_incremental
 
-    # Remove the old wires of every net whose pins changed or moved, so the router starts them afresh
-    set touched 0
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr touched
-        }
+step "Repair on the extracted parasitics"
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup,swap -max_passes 100
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes 100
+foreach mode {func shift} {
+    set ::SIGNOFF_MODE $mode
+    read_mode_constraints
+    if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1} message]} {
+        puts "ECO round $round: hold repair in $mode mode stopped: $message"
     }
-    puts "$touched nets to route again"
+}
+set ::SIGNOFF_MODE func
+read_mode_constraints
 
-    filler_placement $filler_cells
-    global_connect
-    detailed_route -output_drc $report_dir/5_eco_drc.rpt -verbose 1
-
-    # New wires can break antenna rules: repair and route again, as after detailed routing
-    repair_routed_antennas -output_drc $report_dir/5_eco_drc.rpt -verbose 1
-    check_antennas -report_file $report_dir/5_eco_antenna.rpt
-    write_db $build_dir/5_eco.odb
-} else {
-    if {[dict size $misses] > 0} {
-        puts "[dict size $misses] hold misses left unpatched: set ECO_PATCH=1 to patch"
+# Lock every cell that kept its master, so legalizing moves only new and resized cells
+step "Legalize the new and resized cells"
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
     } else {
-        puts "routed hold meets the margin in both modes: no patch"
+        incr changed
     }
-
-    # Extraction drops the router's patches from the database in memory, so the routed file is passed on as it is
-    file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
 }
+puts "$changed cells new or resized"
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)]} {
+        $inst setPlacementStatus [lindex $before($name) 1]
+    }
+}
+
+# Route afresh only the nets whose pins changed or moved
+step "Route the changed nets"
+set touched {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} {
+        continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+        error "clock net $name changed its pins in the repair"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    lappend touched $name
+}
+puts "[llength $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/5_eco${round}_congestion.rpt
+filler_placement $filler_cells
+global_connect
+detailed_route -output_drc $report_dir/5_eco${round}_drc.rpt -verbose 1
+
+# The router rips up neighbours where it repairs, clock nets among them, so a clock net
+# can need a diode again: the hold on clock nets ends here
+foreach net $clock_nets {
+    unset_dont_touch [get_nets [$net getName]]
+}
+repair_routed_antennas -output_drc $report_dir/5_eco${round}_drc.rpt -verbose 1
+check_antennas -report_file $report_dir/5_eco${round}_antenna.rpt
+
+# Report every clock net whose wires the router changed
+step "Compare the clock wires"
+set moved 0
+foreach net $clock_nets {
+    if {[dict get $clock_wires [$net getName]] ne [wire_digest $net]} {
+        incr moved
+        if {$moved <= 20} {
+            puts "clock net [$net getName]: wires changed by the router"
+        }
+    }
+}
+puts "$moved of [llength $clock_nets] clock nets with changed wires"
+
+write_db $out_odb

@@ -16,17 +16,16 @@ set clock_max_fanout 8
 # hung 666 um from a fifth-level buffer, 151.1 ps of clock slew at typ against 150)
 set clock_sink_max_distance 80.0
 
-# SRAM clock pins: a lead of 0.15 ns on the registers, within the 0.3 ns allowed,
-# with a first guess of the tap buffer's delay and of its wire per um. Taps come from
-# the two lowest buffer levels, and each um to the pin costs as much as a miss of
-# sram_distance_cost ns: the placement estimate of a long tap wire was 0.26 ns slow
-# against the extracted one (route1, u_soft_memory fed from a second-level buffer)
+# SRAM clock pins: a lead of 0.15 ns on the registers, within the 0.3 ns allowed. Each
+# pin's tap buffer is fed from the register-tree buffer, among the nearest few within
+# two levels of the sinks, whose timed arrival at the pin lies nearest that lead: a
+# guess of tap and wire delay had put route4's pins 0.000 to 0.095 ns behind the mean
 set sram_clock_lead 0.15
 set sram_clock_buffer sg13g2_buf_8
-set sram_tap_delay 0.12
-set sram_wire_delay 0.0004
-set sram_tap_max_height 1
-set sram_distance_cost 0.0002
+set sram_tap_max_height 3
+set sram_tap_candidates 10
+set sram_tap_lead_min 0.05
+set sram_tap_lead_max 0.45
 
 # Repair margins. A hold margin of 0.05 ns left -0.023 ns at the SRAM address pins after
 # extraction (route1), and the flow's wire estimates read slews and loads about a fifth
@@ -47,13 +46,13 @@ set route_cap_margin 40
 # and sign-off -0.091 ns, on paths where weak cells drive long wires.
 set corner_capacitance_scale {slow 1.12 fast 0.88}
 
-# Routed hold ECO: sg13g2_dlygate4sd3_1 gives at least 0.24 ns at fast and at most
-# about 0.85 ns at slow with the late derate, and a patch keeps 0.3 ns of setup in reserve
-set eco_hold_margin 0.05
-set eco_delay_cell sg13g2_dlygate4sd3_1
-set eco_delay_fast 0.22
-set eco_delay_slow 0.85
-set eco_setup_reserve 0.3
+# Routed ECO: the flow's extraction, read as sign-off reads it, gave the same setup, hold
+# and slew as sign-off to the picosecond on one routed database (route5), so the margins
+# only cover what routing the changed nets adds
+set eco_setup_margin 0.03
+set eco_hold_margin 0.02
+set eco_slew_margin 5
+set eco_rounds 3
 
 # Routing
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -235,6 +234,142 @@ proc rehang_far_clock_sinks {max_distance limit} {
         }
     }
     return $moved
+}
+
+# Feed each SRAM clock tap from the register-tree buffer whose timed arrival at the
+# SRAM pin lies nearest the mean register arrival less the lead. The tap stands beside
+# its source, so that the buf_8 and not the tree buffer drives the wire to the SRAM.
+proc tune_sram_clock_taps {parasitics} {
+    global sram_clock_lead sram_tap_max_height sram_tap_candidates sram_tap_lead_min sram_tap_lead_max clock_max_fanout
+    set block [ord::get_db_block]
+    set sources {}
+    dict for {name height} [clock_buffer_heights [ungated_clock_buffers clk]] {
+        if {$height <= $sram_tap_max_height && ![string match sram_clock_tap_* $name]} {
+            lappend sources [$block findInst $name]
+        }
+    }
+    foreach tap [$block getInsts] {
+        if {![string match sram_clock_tap_* [$tap getName]]} {
+            continue
+        }
+        set tap_input [$tap findITerm A]
+        set sram_pin ""
+        foreach iterm [[[$tap findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set sram_pin $iterm
+            }
+        }
+        set pin [get_pins [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]]
+        lassign [$sram_pin getAvgXY] found pin_x pin_y
+
+        # Nearest sources with room under the fanout limit, first those whose own arrival
+        # leaves a tap buffer and its wire to reach the target
+        set target [expr {[lindex [mean_register_arrival clk] 0] - $sram_clock_lead}]
+        set ranked {}
+        set others {}
+        set current [$tap_input getNet]
+        foreach source $sources {
+            set net [[$source findITerm X] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            if {$net ne $current && [llength [$net getITerms]] > $clock_max_fanout} {
+                continue
+            }
+            lassign [$source getLocation] x y
+            set entry [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $source]
+            set lead [expr {$target - [get_property [get_pins [$source getName]/X] arrival_max_rise]}]
+            if {$lead > $sram_tap_lead_min && $lead < $sram_tap_lead_max} {
+                lappend ranked $entry
+            } else {
+                lappend others $entry
+            }
+        }
+        set ranked [concat [lsort -integer -index 0 $ranked] [lsort -integer -index 0 $others]]
+        set ranked [lrange $ranked 0 [expr {$sram_tap_candidates - 1}]]
+
+        # Time the pin from each source in turn
+        set best ""
+        set best_miss 1e9
+        foreach entry $ranked {
+            set source [lindex $entry 1]
+            $tap_input disconnect
+            $tap_input connect [[$source findITerm X] getNet]
+            lassign [$source getLocation] x y
+            $tap setLocation $x $y
+            estimate_parasitics $parasitics
+            set target [expr {[lindex [mean_register_arrival clk] 0] - $sram_clock_lead}]
+            set miss [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+            if {$miss < $best_miss} {
+                set best $source
+                set best_miss $miss
+            }
+        }
+        $tap_input disconnect
+        $tap_input connect [[$best findITerm X] getNet]
+        lassign [$best getLocation] x y
+        $tap setLocation $x $y
+        estimate_parasitics $parasitics
+        lassign [mean_register_arrival clk] mean
+        puts [format "%s fed from %s: arrival %.3f ns, %+.3f ns from the register mean" [get_full_name $pin] \
+            [$best getName] [get_property $pin arrival_max_rise] [expr {[get_property $pin arrival_max_rise] - $mean}]]
+    }
+}
+
+# Name and place of every pin on a net
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    return [lsort $pins]
+}
+
+# Every step of a net's routed wire, as one string
+proc wire_digest {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set steps {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            lappend steps "[$decoder getPoint] [[$decoder getLayer] getName]"
+        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            lappend steps "via [[$decoder getLayer] getName]"
+        } else {
+            lappend steps $opcode
+        }
+    }
+    $decoder -delete
+    return [join $steps ,]
+}
+
+# Read each corner's SPEF ahead of the constraints, so that the SDC's mean clock arrival
+# counts extracted wires as sign-off's does, then time with propagated clocks and on-chip
+# variation. Sign-off reads the SPEF again after its SDC, for a load set after an arrival
+# was asked for; this SDC sets every load first, so one read gives the same figures.
+proc read_signoff_constraints {corner_spefs} {
+    foreach {corner spef} $corner_spefs {
+        read_spef -corner $corner $spef
+    }
+    read_mode_constraints
+}
+
+# Read the SDC for the mode in ::SIGNOFF_MODE with the tree built, as sign-off times it
+proc read_mode_constraints {} {
+    global sdc_file
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    foreach clock [all_clocks] {
+        set_propagated_clock $clock
+    }
+    sta::set_analysis_type_cmd on_chip_variation
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
 }
 
 # Set the platform's layer and wire parasitics again at each corner, with their

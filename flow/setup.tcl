@@ -37,13 +37,23 @@ set scan_chain_count 8
 # Cells the tools may not pick, as the platform lists them
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# Read both corners
-define_corners slow fast
-read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach master $sram_masters {
-    read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
-    read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+# Read the slow and fast corners, or the one that FLOW_CORNER names
+set corner_views {
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+set flow_corners {slow fast}
+if {[info exists ::env(FLOW_CORNER)]} {
+    set flow_corners $::env(FLOW_CORNER)
+}
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+    lassign [dict get $corner_views $corner] stdcell_view sram_view
+    read_liberty -corner $corner $platform_dir/lib/$stdcell_view.lib
+    foreach master $sram_masters {
+        read_liberty -corner $corner $sram_dir/lib/${master}_$sram_view.lib
+    }
 }
 
 # Load a stage database with its constraints and wire parasitics

@@ -2,14 +2,17 @@
 
 source [file join [file dirname [file normalize [info script]]] report_common.tcl]
 
-# Measure from a point to the nearest pin box, the larger of x and y, in database units
-proc pin_distance {x y boxes} {
+# Measure how far a segment strays from the nearest single pin box, the larger of x and y
+# at either end, in database units
+proc pin_distance {x1 y1 x2 y2 boxes} {
     set best Inf
     foreach box $boxes {
-        lassign $box x1 y1 x2 y2
-        set dx [expr {max($x1 - $x, 0, $x - $x2)}]
-        set dy [expr {max($y1 - $y, 0, $y - $y2)}]
-        set best [expr {min($best, max($dx, $dy))}]
+        lassign $box left bottom right top
+        set far 0
+        foreach {x y} [list $x1 $y1 $x2 $y2] {
+            set far [expr {max($far, $left - $x, $x - $right, $bottom - $y, $y - $top)}]
+        }
+        set best [expr {min($best, $far)}]
     }
     return $best
 }
@@ -60,15 +63,22 @@ try {
     set allowed_layers {Metal4 Metal5}
     set width_factor 2.0
 
-    # Wire on any other layer counts as pin access only where both its ends lie within 10 um of a pin of its net, which covers the via stack and first jog at a cell pin
-    set pin_reach 10.0
 
     step "Read $odb_file"
     read_db $odb_file
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set units [$block getDbUnitsPerMicron]
-    set reach [expr {round($pin_reach * $units)}]
+
+    # Wire on another layer counts as pin access only where it lies wholly within reach of one
+    # pin of its net. A via stack from a Metal1 pin to Metal4 lands on the pin, and where the
+    # pin is off the routing grid it steps at most one track on Metal2 and one on Metal3.
+    set reach 0
+    foreach layer_name {Metal2 Metal3} {
+        set layer [$tech findLayer $layer_name]
+        set reach [expr {$reach + max([$layer getPitchX], [$layer getPitchY], [$layer getPitch])}]
+    }
+    set pin_reach [expr {$reach / double($units)}]
 
     say "Clock trunks of $clock_name in $odb_file, by scripts/trunk_report.tcl"
     say ""
@@ -84,7 +94,7 @@ try {
         set needed($layer_name) [expr {round($width_factor * $min_width)}]
         say [format "%-34s %.3f um" "least width on $layer_name" [expr {$needed($layer_name) / double($units)}]]
     }
-    say [format "%-34s %.1f um" "pin access reach" $pin_reach]
+    say [format "%-34s %.2f um" "pin access reach" $pin_reach]
 
     step "Sort the nets of the clock network into trunk and leaf"
     set port [$block findBTerm $clock_name]
@@ -191,7 +201,7 @@ try {
                         fail "$net_name: $layer_name segment $where, $size, under [format %.3f [expr {$needed($layer_name) / double($units)}]] um"
                     }
                 }
-            } elseif {[pin_distance $x1 $y1 $boxes] <= $reach && [pin_distance $x2 $y2 $boxes] <= $reach} {
+            } elseif {[pin_distance $x1 $y1 $x2 $y2 $boxes] <= $reach} {
                 set class access
             } else {
                 set class stray
