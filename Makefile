@@ -149,12 +149,52 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sha
 	mv $(BUILD)/6_final.new.gds $@
 	klayout -zz -r flow/image.py -rd layout=$(BUILD)/6_final.def -rd png=$(REPORTS)/6_final.png
 
+# Integrator's views of the final block, then their own checks
+VIEWS := build/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/monteria_eq_$(corner).spef)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/monteria_eq_$(corner).lib)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/monteria_eq_$(mode).sdc)
+MODEL_SDC := $(BUILD)/monteria_eq_model.sdc
+.PHONY: views
+views: $(VIEWS)/monteria_eq.gds $(VIEWS)/monteria_eq.v $(VIEW_SDCS) $(VIEW_LIBS) $(VIEWS)/checked
+
+# The GDS view is a hard link to the merged 6_final.gds that sign-off reads
+$(VIEWS)/monteria_eq.gds: $(BUILD)/6_final.gds
+	@mkdir -p $(VIEWS)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+# Extraction drops the router's patches in memory, and this session never writes the database
+$(VIEWS)/monteria_eq.v $(VIEWS)/monteria_eq_pwr.v $(VIEWS)/monteria_eq.lef $(VIEW_SPEFS) &: $(BUILD)/6_final.odb flow/setup.tcl flow/post_place.tcl flow/views.tcl flow/views_spef.tcl
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
+
+$(VIEWS)/monteria_eq_func.sdc $(MODEL_SDC) &: $(BUILD)/6_final.odb $(SDC) flow/views_setup.tcl flow/views_sdc.tcl
+	@mkdir -p $(LOGS)
+	SIGNOFF_MODE=func $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views_sdc_func.log
+
+$(VIEWS)/monteria_eq_shift.sdc: $(BUILD)/6_final.odb $(SDC) flow/views_setup.tcl flow/views_sdc.tcl
+	@mkdir -p $(LOGS)
+	SIGNOFF_MODE=shift $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views_sdc_shift.log
+
+# One corner in each session: with several loaded, the model takes one corner's clock-to-output for all
+$(VIEWS)/monteria_eq_%.lib: $(VIEWS)/monteria_eq_%.spef $(MODEL_SDC) flow/views_setup.tcl flow/views_lib.tcl
+	VIEWS_CORNER=$* $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(LOGS)/views_lib_$*.log
+
+$(VIEWS)/checked: $(VIEWS)/monteria_eq.lef $(VIEW_LIBS) $(BUILD)/2_floorplan.odb scripts/check_lef.py scripts/check_liberty.tcl
+	python3 scripts/check_lef.py $(VIEWS)/monteria_eq.lef $(BUILD)/2_floorplan.def 2>&1 | tee $(LOGS)/check_lef.log
+	status=0; for corner in $(VIEW_CORNERS); do \
+		VIEWS_CORNER=$$corner $(OPENROAD) scripts/check_liberty.tcl 2>&1 | tee $(LOGS)/check_liberty_$$corner.log || status=1; \
+	done; exit $$status
+	touch $@
+
 # Everything to GDS, then the sign-off command and the project's own checks; a miss does not stop the others.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := own-clock-tree own-trunk own-idle-ratio own-scan-shift own-floorplan own-reset-x
 .PHONY: $(OWN_CHECKS)
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds views
 	@mkdir -p $(BUILD)/own
 	@start=$$(date +%s); status=0; \
 	signoff run signoff/monteria_eq.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/monteria_eq || status=1; \

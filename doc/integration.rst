@@ -60,7 +60,57 @@ both are high and both clocks run at 40 ns. There are eight chains: chains 0 to
 Hand-off views
 --------------
 
-The routed GDS, the final netlist, the LEF abstract, the Liberty timing views
-and the SPEF come from the routed database, which does not exist yet: the
-block has reached global placement. The constraints for both modes are
-``constraints/monteria_eq.sdc``, selected by ``SIGNOFF_MODE``.
+You build the views with ``make views``. They come from the final routed
+database and land in ``build/views``. The abstract and the three Liberty views
+are also committed in ``views/``, and sign-off fails when they differ from the
+ones just built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``monteria_eq.gds``
+     - the routed layout with the kit's SRAM layouts merged, as sign-off reads
+       it
+   * - ``monteria_eq.v``
+     - the final netlist, without fill cells
+   * - ``monteria_eq_pwr.v``
+     - the same netlist with ``VDD`` and ``VSS``, for LVS and power-aware
+       simulation
+   * - ``monteria_eq.lef``
+     - the abstract: die outline, signal pins, supply pins on TopMetal1 and
+       obstructions on Metal1 to Metal5 and TopMetal1
+   * - ``monteria_eq_func.sdc``, ``monteria_eq_shift.sdc``
+     - the block's clocks, port budgets and exceptions in each mode
+   * - ``monteria_eq_slow.lib``, ``monteria_eq_typ.lib``, ``monteria_eq_fast.lib``
+     - timing models in functional mode
+   * - ``monteria_eq_slow.spef``, ``monteria_eq_typ.spef``, ``monteria_eq_fast.spef``
+     - parasitics of the routed block at each corner
+
+The corners are those of the kit's cells and SRAMs: slow (1.08 V, 125 C, with
+the SRAMs' slow view), typical (1.2 V, 25 C) and fast (1.32 V, -40 C, with the
+SRAMs' fast view at -55 C). The SPEF files take the wire capacitance of the
+kit's nominal extraction times 1.12 at slow and 0.88 at fast, as the block's
+sign-off does.
+
+Each signal pin of the abstract carries the gate area of the cells on its net
+(``ANTENNAGATEAREA``) and the diffusion area of its drivers and diodes
+(``ANTENNADIFFAREA``), so your antenna check sees the nets that cross the
+edge. The obstructions cover the whole block on every layer that it uses.
+
+The constraints are written with the mode fixed and hold no setting of the
+block's own flow. Their clocks are ideal, so the budgets of the table above
+count from the clock pins there. The block's own runs count them from the mean
+arrival at the port registers once the tree is built.
+
+Time the Liberty views with propagated clocks. Each clock pin carries the
+block's tree latency as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs, and the setup, hold and clock-to-output figures count from the end of
+it. The models have no derates, so apply your own. The setup and hold of a data
+input include the delay of the ``sg13g2_buf_2`` that the constraints put at
+every data input, driving the pin's own load (11 ps at slow for a pin with one
+input buffer, up to 77 ps for ``apb_psel``). Setup is therefore slightly
+pessimistic and hold slightly hopeful. ``rst_n`` and ``presetn`` carry only
+the check that their ``set_max_delay`` left in the model, so time them from the
+netlist and the SDC.

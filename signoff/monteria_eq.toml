@@ -18,6 +18,15 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
+# hand-off views, committed in views/ and rebuilt by make views from the final database
+[[rebuilt]]
+committed = "views/monteria_eq.lef"
+built = "build/views/monteria_eq.lef"
+
+[[rebuilt]]
+committed = "views/monteria_eq_*.lib"
+built = "build/views/monteria_eq_*.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
