@@ -134,3 +134,68 @@ alone, with ``set_routing_layers -clock Metal4-Metal5`` in the session (run
 ``trunkX``, 8.5 minutes, 0 violations), gave the same segments net for net.
 ``detailed_route -bottom_routing_layer`` is no longer accepted
 (``DRT-0509``).
+
+Routed ECO
+----------
+
+On route2 the old ECO stage moved clock trunks onto Metal3 and left 89 clock
+nets without whole parasitics (``signoff3``). It had legalized with every cell
+free to move, so registers and clock buffers next to a new delay cell moved,
+their clock nets' pins changed, and the stage destroyed those nets' wires
+and routed them again without the tree's layer range. The new stage holds
+every clock net, its driver and every cell it clocks with
+``set_dont_touch``, locks every cell that kept its master around
+``detailed_placement``, and destroys only the wires of nets whose pins
+changed or moved; a clock net among them stops the stage.
+
+Round 1 on route5's routed database (run ``ecoA``, 7 threads, 24 minutes):
+
+.. code-block:: text
+
+    ECO round 1: setup func slow -0.013; slew 1.004
+    2047 clock nets held
+    [INFO RSZ-0039] Resized 1 instances.
+    [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+    2 cells new or resized
+    5 nets to route again
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's extraction, read as sign-off reads it)
+     - Before
+     - After round 1
+   * - Setup WNS func slow
+     - -0.013 ns (TNS -0.024)
+     - +0.216 ns (TNS 0)
+   * - Setup WNS func fast
+     - +2.270 ns
+     - +2.283 ns
+   * - Hold WNS func slow / fast
+     - +0.232 / +0.047 ns
+     - +0.206 / +0.042 ns
+   * - Worst slew at slow
+     - 1.004 ns (2 pins over 1.0)
+     - 0.923 ns (none over)
+   * - Worst capacitance at slow
+     - 39.25 fF
+     - 39.25 fF
+
+The router found one antenna violation on a clock net after the reroute, so
+the hold on clock nets ends before antenna repair (with it, the diode could
+not be connected: ``ODB-0373 Attempt to connect iterm to dont_touch net
+clknet_1_1_0_clk``). Two earlier tries stopped in the tool: hold repair with
+a 0.05 ns margin (``RSZ-3009 insert_buffer failed``), which the 0.02 ns
+margin no longer calls for, and design repair run a second time inside the
+incremental global route (``RSZ-0074 Failed to build tree from global
+routes``), which is now left out.
+
+The clock wires do not come out as they went in: 122 of the 2,047 clock nets
+differ in geometry after the round, although none of them lost a pin. The
+detailed router changes the same nets in any run on the routed database:
+126 when seven trunk nets are routed again (run ``trunkX``, with an
+incremental global route; ``trunkX2``, without one, likewise), and 122 when
+no net is touched at all (run ``trunkX3``, ``detailed_route`` alone on
+``5_route.odb``, 0 violations). Holding the clock wires therefore needs a
+router that leaves routed nets alone, which this one does not; the stage
+reports the count in each round.
