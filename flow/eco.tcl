@@ -50,6 +50,67 @@ proc eco_misses {} {
     return $misses
 }
 
+# Size up, one drive step, the driver of each slew miss that design repair left, or put
+# a buffer beside a driver that has no larger size. With extracted parasitics, design
+# repair left an xnor2_1 on 240 um at 1.013 ns (release1, round 1).
+set eco_slew_buffer sg13g2_buf_4
+proc upsize_slew_drivers {file} {
+    global eco_slew_buffer
+    report_check_types -max_slew -violators > $file
+    set in [open $file]
+    set lines [split [read $in] "\n"]
+    close $in
+    set drivers {}
+    foreach line $lines {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            dict set drivers [get_full_name $driver] 1
+        }
+    }
+    set index 0
+    foreach driver_name [dict keys $drivers] {
+        set driver [get_pins $driver_name]
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+            continue
+        }
+        set master [get_property $cell ref_name]
+        set next ""
+        if {[regexp {^(.*)_(\d+)$} $master -> base drive]} {
+            foreach lib_cell [get_lib_cells -quiet */${base}_*] {
+                set other [get_name $lib_cell]
+                if {[regexp "^${base}_(\\d+)\$" $other -> other_drive] && $other_drive > $drive
+                    && $other ni $::dont_use_cells && ($next eq "" || $other_drive < $next_drive)} {
+                    set next $other
+                    set next_drive $other_drive
+                }
+            }
+        }
+        if {$next ne ""} {
+            replace_cell $cell $next
+            puts "$name: $master sized up to $next for slew"
+        } else {
+            set net [get_nets -of_objects $driver]
+            set loads [get_pins -of_objects $net -filter "direction == input"]
+            lassign [$inst getLocation] x y
+            set units [[ord::get_db_block] getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $eco_slew_buffer -load_pins $loads -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+                -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+            puts "$name: $master has no larger size, $eco_slew_buffer put beside it for slew"
+            incr index
+        }
+    }
+    puts "[dict size $drivers] slew drivers repaired"
+}
+
 step "Check the margins"
 set misses [eco_misses]
 if {![llength $misses]} {
@@ -92,6 +153,7 @@ step "Repair on the extracted parasitics"
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+upsize_slew_drivers $report_dir/5_eco${round}_slew.rpt
 repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup,swap -max_passes 100
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 100
 foreach mode {func shift} {

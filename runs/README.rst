@@ -179,3 +179,54 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - router 0, LVS clean, KLayout 0 markers (extra rule decks not run)
      - 1,440,312
      - ``route4.rst``
+   * - route5
+     - ``cb0a44d``
+     - synthesis to detailed route in a fresh folder, then ``--only timing``
+       (run ``soA``); the flow's own extraction read as sign-off reads it
+     - -0.013 (sign-off and flow alike, func slow)
+     - -0.024
+     - +0.047 (func fast)
+     - 0
+     - router 0
+     - 1,440,312
+     - ``route5.rst``
+   * - expP1
+     - ``cb0a44d`` with design repair at ``-max_wire_length 500``
+     - placement
+     - -0.568 (against -0.150 without the limit)
+     - -7.3
+     - not judged
+     - not run
+     - not run
+     - 1,328,469
+     - ``route5.rst``
+   * - expC1
+     - ``6cc8e91`` tree stage on route5's placement
+     - tree, SRAM clock taps timed
+     - +0.079
+     - 0
+     - +0.089 (fast)
+     - not run
+     - not run
+     - not measured
+     - ``route5.rst``
+   * - ecoA
+     - ``6cc8e91`` ECO round on route5's routed database
+     - routed ECO, one round
+     - +0.216 (flow's extraction, func slow)
+     - 0
+     - +0.042 (func fast)
+     - not run
+     - router 0
+     - not measured
+     - ``route5.rst``
+   * - trunkX, trunkX2, trunkX3
+     - route5's routed database
+     - seven trunk nets routed again; the router alone
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - router 0
+     - not measured
+     - ``route5.rst``
