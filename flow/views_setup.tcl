@@ -38,3 +38,15 @@ proc load_corner {odb corner} {
         }
     }
 }
+
+# Write a tool's file under a title line of its own
+proc write_with_title {file title} {
+    set in [open $file.new]
+    set text [read $in]
+    close $in
+    file delete $file.new
+    set out [open $file w]
+    puts $out $title
+    puts -nonewline $out $text
+    close $out
+}

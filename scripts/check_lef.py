@@ -10,6 +10,8 @@ import re
 import sys
 from collections import defaultdict
 
+from check_floorplan import Checker
+
 OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SUPPLY_LAYER = "TopMetal1"
 FREE_LAYER = "TopMetal2"
@@ -19,16 +21,6 @@ ORIENTS = {
     "N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
     "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0),
 }
-
-
-class Checker:
-    def __init__(self):
-        self.misses = 0
-
-    def check(self, ok, text):
-        print(("  ok    " if ok else "  MISS  ") + text)
-        if not ok:
-            self.misses += 1
 
 
 def read_lef(path):
