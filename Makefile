@@ -130,15 +130,19 @@ ECO_ROUNDS := $(shell sed -n 's/^set eco_rounds //p' flow/post_place.tcl)
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.sha
 	rm -rf $(BUILD)/eco && mkdir -p $(BUILD)/eco
 	cp $(BUILD)/5_route.odb $(BUILD)/eco/round0.odb
+	ln -sfn round0.odb $(BUILD)/eco/last.odb
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 		last=$$((round - 1)); \
 		EXTRACT_ODB=$(BUILD)/eco/round$$last.odb EXTRACT_SPEF=$(BUILD)/eco/round$$last \
 			$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_eco_extract$$last.log; \
-		ECO_IN=$(BUILD)/eco/round$$last.odb ECO_OUT=$(BUILD)/eco/round$$round.odb ECO_SPEF=$(BUILD)/eco/round$$last \
-			ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco$$round.log; \
+		if ! ECO_IN=$(BUILD)/eco/round$$last.odb ECO_OUT=$(BUILD)/eco/round$$round.odb ECO_SPEF=$(BUILD)/eco/round$$last \
+			ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco$$round.log; then \
+			echo "eco: round $$round stopped in the tool, so the stage keeps round $$last, see $(LOGS)/5_eco$$round.log"; break; \
+		fi; \
 		rm -f $(BUILD)/eco/round$$last*.spef; \
 		ln -sfn round$$round.odb $(BUILD)/eco/last.odb; \
 		if [ -e $(BUILD)/eco/round$$round.odb.done ]; then break; fi; \
+		if [ -e $(BUILD)/eco/round$$round.odb.stuck ]; then echo "eco: round $$round changed nothing, the misses stand, see $(LOGS)/5_eco$$round.log"; break; fi; \
 		if [ $$round = $(ECO_ROUNDS) ]; then echo "eco: margins still missed after $(ECO_ROUNDS) rounds, see $(LOGS)/5_eco$$round.log"; fi; \
 	done
 	cp $(BUILD)/eco/last.odb $@

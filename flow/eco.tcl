@@ -125,6 +125,7 @@ puts "ECO round $round: [join $misses {; }]"
 # Leave the clock network as built: its nets, their drivers and every cell they clock
 step "Hold the clock network"
 set clock_nets {}
+set clock_sinks {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -132,9 +133,14 @@ foreach net [$block getNets] {
     lappend clock_nets $net
     set_dont_touch [get_nets [$net getName]]
     foreach iterm [$net getITerms] {
-        set_dont_touch [get_cells [[$iterm getInst] getName]]
+        set inst [$iterm getInst]
+        set_dont_touch [get_cells [$inst getName]]
+        if {[$iterm isInputSignal] && ![regexp {^sg13g2_(buf_|inv_|slgcp_|lgcp_)} [[$inst getMaster] getName]]} {
+            lappend clock_sinks [$inst getName]
+        }
     }
 }
+set clock_sinks [lsort -unique $clock_sinks]
 puts "[llength $clock_nets] clock nets held"
 set clock_wires [dict create]
 foreach net $clock_nets {
@@ -156,6 +162,12 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 upsize_slew_drivers $report_dir/5_eco${round}_slew.rpt
 repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup,swap -max_passes 100
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes 100
+# Hold repair buffers a register's output, which a held register refuses (RSZ-3009), so
+# the registers are free while it runs; it never resizes them, and the pin check below
+# would stop the stage if it did
+foreach name $clock_sinks {
+    unset_dont_touch [get_cells $name]
+}
 foreach mode {func shift} {
     set ::SIGNOFF_MODE $mode
     read_mode_constraints
@@ -165,6 +177,9 @@ foreach mode {func shift} {
 }
 set ::SIGNOFF_MODE func
 read_mode_constraints
+foreach name $clock_sinks {
+    set_dont_touch [get_cells $name]
+}
 
 # Lock every cell that kept its master, so legalizing moves only new and resized cells
 step "Legalize the new and resized cells"
@@ -178,6 +193,13 @@ foreach inst [$block getInsts] {
     }
 }
 puts "$changed cells new or resized"
+if {$changed == 0} {
+    puts "ECO round $round: the repair changed nothing, so the misses stand"
+    file copy -force $in_odb $out_odb
+    set out [open $out_odb.stuck w]
+    close $out
+    return
+}
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
