@@ -39,7 +39,7 @@ proc load_corner {odb corner} {
     }
 }
 
-# Write a tool's file under a title line of its own
+# Write a tool's file under a title line of its own, and return the tool's text
 proc write_with_title {file title} {
     set in [open $file.new]
     set text [read $in]
@@ -49,4 +49,5 @@ proc write_with_title {file title} {
     puts $out $title
     puts -nonewline $out $text
     close $out
+    return $text
 }
