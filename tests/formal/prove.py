@@ -39,9 +39,46 @@ PROOFS = [
         },
         "expect": "failed",
     },
+    {
+        "name": "solver_wr_addr",
+        "miter": "fit_miter",
+        "change": "solver write address without reset (any value during and after reset)",
+        "edits": {
+            "eq_solver.sv": [
+                ("            wr_addr <= '0;\n", "            wr_addr <= wr_addr_noise;\n"),
+                ("    logic [6:0]  pc;\n", "    logic [6:0]  pc;\n    logic [4:0]  wr_addr_noise;\n"),
+            ],
+        },
+        "noise": ["u_mutant.u_solver.wr_addr_noise"],
+        "expect": "proved",
+    },
+    {
+        "name": "whiten_busy",
+        "miter": "fit_miter",
+        "change": "whitening stays busy after the last whitened tap",
+        "edits": {
+            "eq_whiten.sv": [
+                ("                        taps_done <= 1'b1;\n                        busy <= 1'b0;\n",
+                 "                        taps_done <= 1'b1;\n                        busy <= 1'b1;\n"),
+            ],
+        },
+        "expect": "proved",
+    },
+    {
+        "name": "fit_control",
+        "miter": "fit_miter",
+        "change": "control: covariance reads start one symbol late",
+        "edits": {
+            "eq_cov.sv": [
+                ("buf_rd_addr <= 8'(int'(read_index) + FIRST_SYMBOL);",
+                 "buf_rd_addr <= 8'(int'(read_index) + FIRST_SYMBOL + 1);"),
+            ],
+        },
+        "expect": "failed",
+    },
 ]
 
-PARENTS = {}
+PARENTS = {"eq_cov.sv": "eq_fit.sv", "eq_solver.sv": "eq_fit.sv", "eq_whiten.sv": "eq_fit.sv"}
 
 
 def log(message):
