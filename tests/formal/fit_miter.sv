@@ -17,6 +17,9 @@ module fit_miter (
 
   logic         powered = 1'b0;
   logic         unit_rst_n;
+  logic [1:0]   fit_tail;
+  (* keep *) logic gate_enable;
+  (* keep *) logic gate_enable_late;
 
   logic [1:0]   buf_rd_en;
   logic [1:0]   buf_rd_half;
@@ -40,6 +43,22 @@ module fit_miter (
   end
 
   assign unit_rst_n = rst_n && powered;
+
+  // Clock gate enable of the top level. For the gate proofs the script turns
+  // every flip-flop of u_original into one with this enable, which is how an
+  // integrated clock gate acts on the edges it lets through.
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
+      fit_tail <= '0;
+    end else begin
+      fit_tail <= {fit_tail[0], busy[0]};
+    end
+  end
+
+  assign gate_enable = start | busy[0] | (|fit_tail);
+
+  // Enable without start, for the control proof
+  assign gate_enable_late = busy[0] | (|fit_tail);
 
   eq_fit u_original (
     .clk           (clk),

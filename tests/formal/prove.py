@@ -76,9 +76,27 @@ PROOFS = [
         },
         "expect": "failed",
     },
+    {
+        "name": "fit_gate_tail",
+        "miter": "fit_miter",
+        "change": "fit clock gate always enabled (fit_tail[1] stuck at 1) against the gated fit",
+        "edits": {},
+        "enable": "gate_enable",
+        "expect": "proved",
+    },
+    {
+        "name": "fit_gate_control",
+        "miter": "fit_miter",
+        "change": "control: the gate enable without start",
+        "edits": {},
+        "enable": "gate_enable_late",
+        "expect": "failed",
+    },
 ]
 
 PARENTS = {"eq_cov.sv": "eq_fit.sv", "eq_solver.sv": "eq_fit.sv", "eq_whiten.sv": "eq_fit.sv"}
+
+FLIP_FLOPS = {"$dff": "$dffe", "$adff": "$adffe", "$aldff": "$aldffe"}
 
 
 def log(message):
@@ -123,6 +141,41 @@ def write_mutant(proof, work):
     return written
 
 
+def add_clock_enable(path, enable):
+    """Give every flip-flop of the original copy the gate enable."""
+    lines = open(path).read().split("\n")
+    out = []
+    block = []
+    converted = 0
+
+    def flush():
+        nonlocal converted
+        if not block:
+            return
+        head = block[0].split()
+        clock = [line.split()[2] for line in block if line.strip().startswith("connect \\CLK ")]
+        if head[1] in FLIP_FLOPS and clock and clock[0].startswith("\\u_original."):
+            block[0] = block[0].replace(head[1], FLIP_FLOPS[head[1]], 1)
+            indent = block[1][: len(block[1]) - len(block[1].lstrip())]
+            block.insert(1, f"{indent}parameter \\EN_POLARITY 1")
+            block.insert(len(block) - 1, f"{indent}connect \\EN {enable}")
+            converted += 1
+        out.extend(block)
+        block.clear()
+
+    for line in lines:
+        if line.lstrip().startswith("cell "):
+            block.append(line)
+        elif block:
+            block.append(line)
+            if line.strip() == "end":
+                flush()
+        else:
+            out.append(line)
+    open(path, "w").write("\n".join(out))
+    return converted
+
+
 def yosys(script, work, log_name):
     path = os.path.join(work, log_name + ".ys")
     open(path, "w").write(script)
@@ -138,6 +191,14 @@ def build_miter(proof, work):
     sources.append(os.path.join(HERE, proof["miter"] + ".sv"))
     read = (f"plugin -i slang\nread_slang {' '.join(sources)} --top {proof['miter']}\n"
             f"hierarchy -top {proof['miter']}\nproc\nflatten\n")
+
+    if "enable" in proof:
+        yosys(read + "write_rtlil flat.il\n", work, "read")
+        converted = add_clock_enable(os.path.join(work, "flat.il"), "\\" + proof["enable"])
+        log(f"{proof['name']}: {converted} flip-flop groups of the original copy take {proof['enable']}")
+        if converted == 0:
+            sys.exit("prove: no flip-flop of the original copy found")
+        read = "read_rtlil flat.il\n"
 
     # Slang drives an undriven variable with x, so turn its driver into a free input
     noise = "".join(f"setundef -anyseq w:{wire} %ci1\n" for wire in proof.get("noise", []))
