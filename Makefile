@@ -37,7 +37,7 @@ ECO_INPUTS := $(BUILD)/5_route.odb flow/setup.tcl flow/post_place.tcl flow/eco_f
 FINISH_INPUTS := $(BUILD)/5_eco.odb flow/setup.tcl flow/post_place.tcl flow/finish.tcl $(SDC)
 GDS_INPUTS := $(BUILD)/6_final.def flow/image.py
 
-.PHONY: synth floorplan place cts route droute eco finish gds signoff clean-flow FORCE
+.PHONY: synth floorplan place cts route droute eco finish gds signoff formal clean-flow FORCE
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_floorplan.odb
@@ -180,6 +180,10 @@ own-floorplan:
 
 own-reset-x:
 	scripts/check_reset_x.sh
+
+# Proofs that the mutants the bench cannot reach change no output of their unit
+formal:
+	python3 tests/formal/prove.py
 
 clean-flow:
 	rm -rf $(BUILD)
