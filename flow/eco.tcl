@@ -208,24 +208,29 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Route afresh only the nets whose pins changed or moved
-step "Route the changed nets"
+# Route every net afresh from its guides, as the detailed-route stage does. An incremental
+# run on this routed database routes about 120 trunk nets again by itself and left 101
+# clock nets that extraction could not follow from driver to load (release1, round 1),
+# so only the pin check stays incremental.
+step "Route the changed nets and every other net again"
 set touched {}
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} {
-        continue
+    if {!([info exists pins_before($name)] && $pins_before($name) eq [net_pins $net])} {
+        if {[$net getSigType] eq "CLOCK"} {
+            error "clock net $name changed its pins in the repair"
+        }
+        lappend touched $name
     }
-    if {[$net getSigType] eq "CLOCK"} {
-        error "clock net $name changed its pins in the repair"
+    if {[$net isSpecial]} {
+        continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    lappend touched $name
 }
-puts "[llength $touched] nets to route again"
+puts "[llength $touched] nets changed, every net routed again"
 global_route -end_incremental -congestion_report_file $report_dir/5_eco${round}_congestion.rpt
 filler_placement $filler_cells
 global_connect
