@@ -230,3 +230,15 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - router 0
      - not measured
      - ``route5.rst``
+   * - release1
+     - ``6cc8e91`` to detailed route, ``15c40b5`` from the ECO on
+     - clean checkout to GDS, views, whole sign-off run (SIGNOFF FAIL:
+       routing, LVS, DRC, parasitics on 101 clock nets the ECO's reroute
+       left open)
+     - +0.026 (sign-off, func slow)
+     - 0
+     - +0.016 (func fast)
+     - 0
+     - router 0 in the ECO; sign-off: 101 opens, 2 Metal4 spacing markers
+     - 1,439,559
+     - ``release1.rst``
