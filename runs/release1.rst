@@ -45,9 +45,12 @@ ECO attempts
 Sign-off
 --------
 
-Sign-off (views from ``15c40b5``) passed slack in every mode and corner,
-electrical, clocks, DRC-independent checks so far listed below, and the
-rebuilt views, but failed two checks:
+Sign-off (views from ``15c40b5``) ended ``SIGNOFF FAIL monteria_eq (not
+signed off): 25 passed; failed: routing, drc, lvs, parasitics``. Slack passed
+in every mode and corner (setup +0.026 ns at func slow, hold +0.016 ns at
+func fast), as did electrical, clocks (skew 0.463 ns, clock slew 121.3 ps at
+typ), IR drop (0.14%), the rebuilt views and the goals. The failures all lie
+on the same clock nets (``runs/release1/make_signoff.txt``):
 
 .. code-block:: text
 
@@ -60,6 +63,10 @@ rebuilt views, but failed two checks:
             fail opens: 101 of 87804 signal nets open: clknet_5_25__leaf_clk_regs (clkbuf_leaf_79_clk_regs/A on Metal1 at 1365.890 1325.095 um does not reach clkload11/A), ...
             fail rules/Min_Area/Metal4: 68 ...
             fail rules/Min_Area/Metal5: 123 ...
+    FAIL  lvs          13 of 14 items passed, 1025 s
+            fail opens: 101 opens: clknet_4_12__leaf_hold_clk is in 2 pieces, ...
+    FAIL  drc          3 of 4 items passed, 1259 s
+            fail rule/M4.b: 2 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 um.' ...
 
 The 101 clock nets are open in the layout: the extracted network of
 ``clknet_3_1_0_fit_clk`` falls into a part with the driver and a part with
