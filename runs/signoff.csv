@@ -5,16 +5,16 @@ monteria_eq,bench_full_end_ns,208976
 monteria_eq,bench_full_start_ns,66618
 monteria_eq,bench_idle_end_ns,230716
 monteria_eq,bench_idle_start_ns,210717
-monteria_eq,cell_area_um2,1.44031e+06
+monteria_eq,cell_area_um2,1.4396e+06
 monteria_eq,core_area_um2,3.17698e+06
 monteria_eq,die_area_um2,3.25629e+06
 monteria_eq,excepted_endpoints,21440
 monteria_eq,exceptions,20
-monteria_eq,hold_slack_ns,0.046793
+monteria_eq,hold_slack_ns,0.066622
 monteria_eq,max_delays_ns,7.5
 monteria_eq,period_ns,7.5
-monteria_eq,power_mw,105.799
-monteria_eq,setup_slack_ns,-0.013227
+monteria_eq,power_mw,105.859
+monteria_eq,setup_slack_ns,0.189416
 monteria_eq,synth_cells,150670
 monteria_eq,timed_endpoints,63206
-monteria_eq,wire_length_um,4.2122e+06
+monteria_eq,wire_length_um,4.21495e+06
