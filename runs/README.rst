@@ -242,3 +242,25 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - router 0 in the ECO; sign-off: 101 opens, 2 Metal4 spacing markers
      - 1,439,559
      - ``release1.rst``
+   * - release2
+     - release1's build through detailed route; ECO and after at
+       ``41377bb``, views ``199b002``
+     - ECO with every net routed again, GDS, views, whole sign-off run
+       (SIGNOFF PASS, 29 checks), own checks (trunk fails)
+     - +0.189 (sign-off, func slow)
+     - 0
+     - +0.067 (func fast)
+     - 0
+     - router 0, LVS clean, KLayout clean (extra rule decks not run)
+     - 1,439,598
+     - ``release2.rst``
+   * - release2r
+     - ``137cb9f`` on release2's build
+     - ``signoff run --release``
+     - as release2
+     - 0
+     - as release2
+     - 0
+     - as release2
+     - 1,439,598
+     - ``release2.rst``
