@@ -101,7 +101,7 @@ block synchronizes everything that crosses between them. Drive both pins from
 clock buffers at least as strong as ``sg13g2_buf_8``, which is the driver that
 the constraints assume at both clock pins.
 
-The table gives the ``clk`` tree of run ``route4`` from its clock-tree
+The table gives the ``clk`` tree of run ``release2`` from its clock-tree
 report, counted from the ``clk`` pin with the derates of the constraints and
 wire parasitics extracted at nominal capacitance. The insertion delay is the
 latest arrival at any sink, SRAM clock pins included.
@@ -115,15 +115,15 @@ latest arrival at any sink, SRAM clock pins included.
      - Insertion delay
      - Skew
    * - slow
-     - 1.597 ns
-     - 1.795 ns
-     - 1.972 ns
-     - 0.375 ns
+     - 1.591 ns
+     - 1.790 ns
+     - 1.919 ns
+     - 0.328 ns
    * - fast
-     - 0.724 ns
-     - 0.837 ns
-     - 0.965 ns
-     - 0.241 ns
+     - 0.718 ns
+     - 0.832 ns
+     - 0.932 ns
+     - 0.214 ns
 
 Because the port budgets count from the mean register arrival, balance your
 tree so that the chip's registers on paths to and from the block see ``clk``
@@ -215,7 +215,7 @@ Test
 Hold ``scan_en`` and ``test_mode`` low in functional operation. In scan shift
 both are high and both clocks run at 40 ns. There are eight chains, each from
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 run on ``clk`` and chain 7 on
-``pclk``. In run ``route4`` the ``clk`` chains were 1,501 to 1,503 flops long
+``pclk``. In run ``release2`` the ``clk`` chains were 1,501 to 1,503 flops long
 and the ``pclk`` chain 67. ``scan_out`` has no meaning in functional
 operation.
 
@@ -227,7 +227,7 @@ vias where its stripes cross them. The static IR figure of the block assumes
 145 feed points on each net, five on each strap, spaced evenly over its length
 at about y = 157, 448, 739, 1,030 and 1,321 um (291 um apart). Each point
 stands for a crossing of a TopMetal2 stripe with the strap. With this feed the
-worst static drop was 0.14% (1.63 mV) in run ``route4``, under the workload of
+worst static drop was 0.14% (1.62 mV) in run ``release2``, under the workload of
 the bench in functional mode, against a limit of 3% per rail. Cross each strap
 at least at these five heights, because a sparser feed gives a larger drop.
 
@@ -299,28 +299,25 @@ symbol, so a channel with a late main echo (h3 stronger than h0, say) loses
 several decibels, and the noise predictor cannot recover it (the interface
 specification, section Tap stream).
 
-The block is not signed off yet. These items are open:
+The block's whole sign-off run ``release2`` and its release run passed, but
+the block is not signed off, because the project's own trunk report fails.
+These items are open:
 
-- In run ``release1`` the incremental detailed route of the routed ECO left
-  101 clock nets open, on which sign-off failed routing, LVS, parasitics and
-  DRC (two Metal4 spacing markers), and the ECO stage, which now routes every
-  net again from its guides, has not yet been judged by a whole run.
-- Setup and slew were met in run ``release1`` (setup +0.026 ns at slow, worst
-  slew 0.952 ns) only with those clock nets open, and run ``route4``, the last
-  run without open nets, missed setup by 0.013 ns and the 1.0 ns slew limit by
-  4 ps.
-- Hold at the fast corner fell from +0.069 to +0.016 ns across the ECO round
-  of run ``release1`` because the router re-routed clock nets, and a second
-  round of hold repair stopped in the tool.
-- In run ``route5``, 885 clock-trunk segments on 291 of the 484 trunk nets lie
-  on Metal2 and Metal3, where the detailed router reaches and joins buffer
-  pins below the Metal4 and Metal5 trunk layers.
-- The worst setup path of runs ``route4`` and ``release1`` (from
+- In run ``release2``, 891 clock-trunk segments on 292 of the 484 trunk nets
+  lie on Metal2 and Metal3 beyond the 0.90 um pin-access reach, where the
+  detailed router reaches and joins buffer pins below the Metal4 and Metal5
+  trunk layers.
+- The block was not built by one ``make signoff`` from a clean checkout at one
+  commit: release2 reuses a clean build through detailed routing and redoes
+  the ECO and what follows at later commits whose earlier stage inputs are
+  unchanged.
+- The routed ECO keeps the cells, pins and routing rule of the clock network
+  but routes every net again, clock nets included, because an incremental
+  route left 101 clock nets open in run ``release1``.
+- The worst setup path before the ECO (from
   ``u_trellis.u_tap_turn.index[0]`` to ``stage_sum[10]``) starts at a select
   that drives about 190 multiplexer cells spread over 770 um, and with the RTL
   frozen the ECO resizes one cell on it.
-- The ECO keeps the cells and pins of the clock network as built but not its
-  wires, and its output is checked only by the next ECO round or by sign-off.
 - The extra (maximal) rule decks of the kit and the density rules are not
   part of sign-off, and in run ``signoff6`` the maximal front-end deck and the
   latch-up deck for LU.c and LU.c1 had not finished after 2.5 hours, so those
