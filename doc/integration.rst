@@ -325,7 +325,8 @@ These items are open:
 - Four mutants survive the mutant check of run ``mutants`` because none
   changes a port in any bench run, and unit proofs show that three of them
   change no output of their unit while the fourth (the fit clock gate held
-  open) is undecided.
+  open) is undecided. The project's clock gate check catches the fourth on
+  the RTL, outside sign-off.
 - The four-state reset simulation runs on a copy of the RTL with two
   constructs rewritten, because Icarus Verilog 13 cannot compile a field
   access into an unpacked array of structures.

@@ -22,7 +22,8 @@ and sign-off's own proof of each ran out of its time limit.
    * - 21
      - ``fit_tail[1]`` in the top level
      - stuck at 1, so the fit clock gate never closes
-     - undecided, stays a survivor
+     - undecided, stays a survivor in sign-off, caught by the clock gate
+       check
    * - 92
      - ``u_fit.u_whiten.busy``
      - stays set after the last whitened tap
@@ -52,7 +53,8 @@ Over the twelve bench runs no output differed. Inside the fit only
 from other state, take a new value in the first free-running cycle after
 reset, and are loaded again before any use. Because no port changes, a bench
 run or an every-cycle output check cannot catch these mutants, so the bench
-was left as it is.
+was left as it is. The clock gate mutant is now caught by a check of the
+gated clocks beside sign-off's bench (run record "Clock gate check").
 
 Proofs
 ------
