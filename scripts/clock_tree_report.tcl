@@ -139,23 +139,45 @@ try {
         }
     }
     if {$routed == [llength $nets]} {
-        set spef_file [file rootname $::env(CLOCK_REPORT)].spef
+        set spef_prefix [file rootname $::env(CLOCK_REPORT)]
         define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $spef_file
-        read_spef -corner slow $spef_file
-        read_spef -corner fast $spef_file
-        file delete $spef_file
+        extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+        write_spef ${spef_prefix}_typ.spef
+        set in [open ${spef_prefix}_typ.spef]
+        set text [read $in]
+        close $in
+        file delete ${spef_prefix}_typ.spef
+
+        # Scale every capacitance by the SPEF's unit at each corner, as sign-off reads its parasitics
+        set capacitance_scale {slow 1.12 fast 0.88}
+        dict for {corner scale} $capacitance_scale {
+            if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+                error "no *C_UNIT 1 PF line in the extracted SPEF"
+            }
+            set out [open ${spef_prefix}_$corner.spef w]
+            puts -nonewline $out $scaled
+            close $out
+            read_spef -corner $corner ${spef_prefix}_$corner.spef
+            file delete ${spef_prefix}_$corner.spef
+        }
+        unset text scaled
 
         # Check that the extraction covers every net of the tree
+        # A partially annotated driver is followed by its loads without parasitics, indented by two spaces
         sta::redirect_string_begin
         report_parasitic_annotation -report_unannotated
         set listing [sta::redirect_string_end]
         set unannotated {}
+        set partial ""
+        set driver ""
         foreach line [split $listing \n] {
-            if {[regexp {^ (\S+)$} $line -> driver]} {
-                dict set unannotated $driver 1
-            } elseif {[string trim $line] ne "" && ![regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+            if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line -> partial]} {
+                set driver ""
+            } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+                dict set unannotated $driver {}
+            } elseif {[regexp {^  (\S+)$} $line -> load] && $partial ne "" && $driver ne ""} {
+                dict lappend unannotated $driver $load
+            } elseif {[string trim $line] ne ""} {
                 error "cannot read '$line' in the annotation report"
             }
         }
@@ -170,12 +192,19 @@ try {
                 lappend drivers [$bterm getName]
             }
             foreach driver $drivers {
-                if {[dict exists $unannotated $driver]} {
+                if {![dict exists $unannotated $driver]} {
+                    continue
+                }
+                set loads [dict get $unannotated $driver]
+                if {[llength $loads]} {
+                    fail "net [$net getName] from $driver has no extracted parasitics to [llength $loads] of its loads, [lindex $loads 0] first"
+                } else {
                     fail "net [$net getName] from $driver has no extracted parasitics"
                 }
             }
         }
-        say [format "%-34s %s" "parasitics" "extracted from the routed wires (OpenRCX, nominal rules at both corners)"]
+        say [format "%-34s %s" "parasitics" "extracted from the routed wires (OpenRCX, nominal rules)"]
+        say [format "%-34s %s" "wire capacitance" "times [dict get $capacitance_scale slow] at slow, [dict get $capacitance_scale fast] at fast, as sign-off scales it"]
     } elseif {$routed == 0} {
         estimate_parasitics -placement
         say [format "%-34s %s" "parasitics" "estimated from placement (setRC.tcl)"]
@@ -271,6 +300,7 @@ try {
         set earliest [lindex $times 0 1]
         set latest [lindex $times end 1]
         set skew [expr {$latest - $earliest}]
+        set corner_skew($corner) $skew
         if {![llength $register_times]} {
             fail "no register has an arrival at the $corner corner"
             continue
@@ -305,6 +335,40 @@ try {
         }
         if {$latest > $insertion_limit} {
             fail [format "insertion delay at the %s corner is %.3f ns, over %.1f ns" $corner $latest $insertion_limit]
+        }
+    }
+
+    # The residual is reported, not judged, and only against sign-off's report of the same database
+    step "Compare the skew with sign-off's"
+    say ""
+    if {![info exists ::env(CLOCK_SIGNOFF)]} {
+        say "Sign-off skew not compared: CLOCK_SIGNOFF is not set"
+    } elseif {[catch {exec python3 - [file normalize $::env(CLOCK_SIGNOFF)] $odb_file << {
+import hashlib, json, sys
+report = json.load(open(sys.argv[1]))
+digest = hashlib.sha256()
+with open(sys.argv[2], "rb") as database:
+    for block in iter(lambda: database.read(1 << 20), b""):
+        digest.update(block)
+same = any(path.endswith(".odb") and value == digest.hexdigest() for path, value in report["inputs"].items())
+print(report["figures"]["clock_skew_ns"], int(same))
+}} answer] || ![regexp {^(\S+) ([01])$} $answer -> signoff_skew same] || ![string is double -strict $signoff_skew]} {
+        fail "cannot read the clock skew from $::env(CLOCK_SIGNOFF): [lindex [split [string trim $answer] \n] end]"
+    } elseif {!$same} {
+        fail "$::env(CLOCK_SIGNOFF) is sign-off's report of another database"
+    } else {
+        set widest ""
+        foreach corner $corners {
+            if {[info exists corner_skew($corner)] && ($widest eq "" || $corner_skew($corner) > $corner_skew($widest))} {
+                set widest $corner
+            }
+        }
+        if {$widest eq ""} {
+            fail "no skew to compare with sign-off's"
+        } else {
+            say "Skew against sign-off's, which is one figure for the block (clock_skew_ns in $::env(CLOCK_SIGNOFF))"
+            say [format "  %-32s %7.3f ns" "sign-off" $signoff_skew]
+            say [format "  %-32s %7.3f ns, residual %+.3f ns" "this report, $widest corner" $corner_skew($widest) [expr {$corner_skew($widest) - $signoff_skew}]]
         }
     }
 } on error {message} {

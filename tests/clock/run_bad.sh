@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 tree_odb=${1:-build/flow/4_cts.odb}
 routed_odb=${2:-build/flow/5_route.odb}
 work=${BAD_WORK:-build/clock_bad}
-openroad=(openroad -exit -no_splash -threads 4)
+openroad=(openroad -exit -no_splash -threads "${BAD_THREADS:-4}")
 mkdir -p "$work"
 passed=0
 failed=0
@@ -48,6 +48,10 @@ else
     echo "=== late-macro-clock: $late_pin is not the latest sink at the slow corner"
     failed=$((failed + 1))
 fi
+
+expect_fail signoff-of-another-database CLOCK_TREE "$work/other_signoff.log" "report.json is sign-off's report" "another database" \
+    env CLOCK_ODB="$routed_odb" CLOCK_REPORT="$work/other_signoff.rpt" CLOCK_SIGNOFF=tests/cases/clock_signoff_other/report.json \
+    "${openroad[@]}" scripts/clock_tree_report.tcl
 
 expect_fail clock-without-database CLOCK_TREE "$work/no_database.log" "cannot read" "no_such.odb" \
     env CLOCK_ODB="$work/no_such.odb" CLOCK_REPORT="$work/no_database.rpt" "${openroad[@]}" scripts/clock_tree_report.tcl
