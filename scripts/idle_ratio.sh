@@ -170,17 +170,15 @@ for window in full idle; do
     || fail "no power for the $window window (see $build/power_$window.log)"
 done
 
-# Show where the idle power goes, by the first part of each instance name
-echo "== idle power by unit"
-awk 'NF == 5 && $4 ~ /^[0-9.]+e[-+][0-9]+$/ {
-    unit = index($5, ".") ? substr($5, 1, index($5, ".") - 1) : "(top)"
-    power[unit] += $4
-    total += $4
-  }
-  END {
-    for (unit in power)
-      printf "   %-24s %8.4f mW %5.1f%%\n", unit, power[unit] * 1e3, 100 * power[unit] / total
-  }' "$build/instances_idle.txt" | sort -k2 -g -r | head -10
+# Break both windows' power down by unit, the first part of each instance name
+echo "== power by unit, share of each window's power (standard cells and SRAMs)"
+awk -f "$root/tests/power/unit_power.awk" "$build/instances_full.txt" "$build/instances_idle.txt" > "$build/units.txt" \
+  || { cat "$build/units.txt"; fail "no breakdown of the power by unit"; }
+printf "   %-24s %10s %7s %10s %7s\n" unit full_mw share idle_mw share
+grep "^unit " "$build/units.txt" | cut -c6- | sort -k2 -g -r | sed 's/^/   /'
+grep "^total " "$build/units.txt" | cut -c7- | sed 's/^/   /'
+read -r _ full_count idle_count < <(grep "^count " "$build/units.txt")
+echo "   $full_count instances at full load, $idle_count idle"
 
 # Judge the ratio and the annotation
 echo "== result"
