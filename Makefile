@@ -32,7 +32,7 @@ PLACE_INPUTS := $(BUILD)/2_floorplan.def flow/setup.tcl flow/place.tcl flow/scan
 CHECK_INPUTS := $(BUILD)/2_floorplan.def $(BUILD)/3_place.def scripts/check_floorplan.py flow/setup.tcl flow/check.tcl flow/image.py $(SDC)
 CTS_INPUTS := $(BUILD)/3_place.odb flow/setup.tcl flow/post_place.tcl flow/cts.tcl $(SDC)
 ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/setup.tcl flow/post_place.tcl flow/route.tcl $(SDC)
-DROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/setup.tcl flow/post_place.tcl flow/droute.tcl
+DROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/setup.tcl flow/post_place.tcl flow/trunk_wires.tcl flow/trunk_route.tcl flow/droute.tcl
 ECO_INPUTS := $(BUILD)/5_route.odb flow/setup.tcl flow/post_place.tcl flow/extract.tcl flow/eco.tcl $(SDC)
 FINISH_INPUTS := $(BUILD)/5_eco.odb flow/setup.tcl flow/post_place.tcl flow/finish.tcl $(SDC)
 GDS_INPUTS := $(BUILD)/6_final.def flow/image.py
@@ -120,7 +120,9 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
 $(BUILD)/5_1_grt.odb: $(STAMPS)/route.sha
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 
+# Trunks first, alone on Metal4 and Metal5, then every other net around them
 $(BUILD)/5_route.odb: $(STAMPS)/droute.sha
+	$(OPENROAD) flow/trunk_route.tcl 2>&1 | tee $(LOGS)/5_trunk.log
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 # Repair rounds on the routed database, each against its own extraction, until the

@@ -1,6 +1,7 @@
 # Detailed routing
 
 source [file join [file dirname [info script]] post_place.tcl]
+source $flow_dir/trunk_wires.tcl
 
 step "Load the global routes"
 set ::clock_tree_built 1
@@ -10,6 +11,16 @@ if {![grt::have_routes]} {
     error "5_1_grt.odb holds no global routes"
 }
 
+# Put the trunks in as fixed wires, so that the router routes every other net around them
+# and never rips them up
+step "Hold the routed trunks"
+set trunk_wires [read_saved_wires $build_dir/5_trunk_wires.txt]
+set covers [hold_wires $trunk_wires]
+puts "[dict size $trunk_wires] trunk wires held, $covers segments covered to their full width"
+foreach name [dict keys $trunk_wires] {
+    set trunk_pins($name) [net_pins [[ord::get_db_block] findNet $name]]
+}
+
 step "Route in detail"
 detailed_route -output_drc $report_dir/5_route_drc.rpt -output_maze $build_dir/5_maze.log -verbose 1
 
@@ -17,5 +28,14 @@ detailed_route -output_drc $report_dir/5_route_drc.rpt -output_maze $build_dir/5
 step "Repair antennas on the routed wires"
 repair_routed_antennas -output_drc $report_dir/5_route_drc.rpt -output_maze $build_dir/5_maze.log -verbose 1
 check_antennas -report_file $report_dir/5_antenna.rpt
+
+# A diode on a trunk would stay unconnected, since the router leaves a fixed wire alone
+step "Release the trunks as routed"
+foreach name [dict keys $trunk_wires] {
+    if {[net_pins [[ord::get_db_block] findNet $name]] ne $trunk_pins($name)} {
+        error "antenna repair put a diode on trunk net $name"
+    }
+}
+release_wires $trunk_wires ROUTED
 
 write_db $build_dir/5_route.odb

@@ -1,0 +1,42 @@
+# Trunk routing
+
+source [file join [file dirname [info script]] post_place.tcl]
+source $flow_dir/trunk_wires.tcl
+
+step "Load the global routes"
+set ::clock_tree_built 1
+load_stage $build_dir/5_1_grt.odb
+set block [ord::get_db_block]
+
+# Route the trunks before any other net, with Metal4 and Metal5 as the only routing
+# layers, so that the router reaches each pin by a via stack. With the lower layers open
+# it joined neighbouring pins and stepped to a track there (891 segments in release2).
+step "Keep the guides of the trunk nets alone"
+set trunk_nets [clock_trunk_nets]
+set trunk_names [lmap net $trunk_nets {$net getName}]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getName] ni $trunk_names} {
+        $net clearGuides
+    }
+}
+puts "[llength $trunk_nets] trunk nets"
+set_routing_layers -signal $trunk_layers -clock $trunk_layers
+
+step "Route the trunks"
+detailed_route -output_drc $report_dir/5_trunk_drc.rpt -verbose 1
+
+# The signal pass treats these wires as fixed, so it cannot mend a violation on them
+step "Check the trunks"
+set in [open $report_dir/5_trunk_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $in]]
+close $in
+if {$markers > 0} {
+    error "$markers router violations on the trunk wires, see $report_dir/5_trunk_drc.rpt"
+}
+foreach net $trunk_nets {
+    if {[$net getWire] eq "NULL"} {
+        error "trunk net [$net getName] has no wire"
+    }
+}
+save_wires $trunk_nets $build_dir/5_trunk_wires.txt
+puts "[llength $trunk_nets] trunk wires saved"
