@@ -33,7 +33,7 @@ CHECK_INPUTS := $(BUILD)/2_floorplan.def $(BUILD)/3_place.def scripts/check_floo
 CTS_INPUTS := $(BUILD)/3_place.odb flow/setup.tcl flow/post_place.tcl flow/cts.tcl $(SDC)
 ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/setup.tcl flow/post_place.tcl flow/route.tcl $(SDC)
 DROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/setup.tcl flow/post_place.tcl flow/droute.tcl
-ECO_INPUTS := $(BUILD)/5_route.odb flow/setup.tcl flow/post_place.tcl flow/extract.tcl flow/eco.tcl $(SDC)
+ECO_INPUTS := $(BUILD)/5_route.odb flow/setup.tcl flow/post_place.tcl flow/extract.tcl flow/eco.tcl scripts/check_clock_wires.tcl $(SDC)
 FINISH_INPUTS := $(BUILD)/5_eco.odb flow/setup.tcl flow/post_place.tcl flow/finish.tcl $(SDC)
 GDS_INPUTS := $(BUILD)/6_final.def flow/image.py
 
@@ -145,6 +145,8 @@ $(BUILD)/5_eco.odb: $(STAMPS)/eco.sha
 		if [ -e $(BUILD)/eco/round$$round.odb.stuck ]; then echo "eco: round $$round changed nothing, the misses stand, see $(LOGS)/5_eco$$round.log"; break; fi; \
 		if [ $$round = $(ECO_ROUNDS) ]; then echo "eco: margins still missed after $(ECO_ROUNDS) rounds, see $(LOGS)/5_eco$$round.log"; fi; \
 	done
+	CLOCK_WIRES_BEFORE=$(BUILD)/5_route.odb CLOCK_WIRES_AFTER=$(BUILD)/eco/last.odb \
+		$(OPENROAD) scripts/check_clock_wires.tcl 2>&1 | tee $(LOGS)/5_eco_clock_wires.log
 	cp $(BUILD)/eco/last.odb $@
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish.sha

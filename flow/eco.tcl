@@ -111,6 +111,128 @@ proc upsize_slew_drivers {file} {
     puts "[dict size $drivers] slew drivers repaired"
 }
 
+# Write a net's wire again, op for op, with every path of the given type (ROUTED or FIXED).
+# The decoder gives no patch rectangle in Tcl, so its four values are read from the wire.
+proc set_wire_type {net type} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return
+    }
+    set ops {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set id [$decoder getJunctionId]
+        switch -- $opcode \
+            $odb::dbWireDecoder_PATH {
+                lappend ops [list path [$decoder getLayer]]
+            } $odb::dbWireDecoder_JUNCTION {
+                lappend ops [list junction [$decoder getJunctionValue]]
+            } $odb::dbWireDecoder_SHORT {
+                lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer]]
+            } $odb::dbWireDecoder_VWIRE {
+                lappend ops [list vwire [$decoder getJunctionValue] [$decoder getLayer]]
+            } $odb::dbWireDecoder_RULE {
+                lappend ops [list rule [$decoder getRule]]
+            } $odb::dbWireDecoder_POINT {
+                lappend ops [list point $id {*}[$decoder getPoint]]
+            } $odb::dbWireDecoder_POINT_EXT {
+                lappend ops [list point_ext $id {*}[$decoder getPoint_ext]]
+            } $odb::dbWireDecoder_VIA {
+                lappend ops [list via $id [$decoder getVia]]
+            } $odb::dbWireDecoder_TECH_VIA {
+                lappend ops [list tech_via $id [$decoder getTechVia]]
+            } $odb::dbWireDecoder_RECT {
+                lappend ops [list rect [$wire getData $id] [$wire getData [expr {$id + 1}]] \
+                    [$wire getData [expr {$id + 2}]] [$wire getData [expr {$id + 3}]]]
+            } $odb::dbWireDecoder_ITERM {
+                lappend ops [list iterm [$decoder getITerm]]
+            } $odb::dbWireDecoder_BTERM {
+                lappend ops [list bterm [$decoder getBTerm]]
+            } default {
+                $decoder -delete
+                error "[$net getName]: wire opcode $opcode cannot be written again"
+            }
+    }
+    $decoder -delete
+
+    # Write the ops back, each path start with the rule that follows it
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set count [llength $ops]
+    for {set index 0} {$index < $count} {incr index} {
+        set op [lindex $ops $index]
+        set rule ""
+        set next [lindex $ops [expr {$index + 1}]]
+        if {[lindex $op 0] in {path junction short vwire} && [lindex $next 0] eq "rule"} {
+            set rule [lindex $next 1]
+            incr index
+        }
+        switch -- [lindex $op 0] {
+            path {
+                if {$rule eq ""} {
+                    $encoder newPath [lindex $op 1] $type
+                } else {
+                    $encoder newPath [lindex $op 1] $type $rule
+                }
+            }
+            junction {
+                set junction [dict get $ids [lindex $op 1]]
+                if {$rule eq ""} {
+                    $encoder newPath $junction $type
+                } else {
+                    $encoder newPath $junction $type $rule
+                }
+            }
+            short {
+                set junction [dict get $ids [lindex $op 1]]
+                if {$rule eq ""} {
+                    $encoder newPathShort $junction [lindex $op 2] $type
+                } else {
+                    $encoder newPathShort $junction [lindex $op 2] $type $rule
+                }
+            }
+            vwire {
+                set junction [dict get $ids [lindex $op 1]]
+                if {$rule eq ""} {
+                    $encoder newPathVirtualWire $junction [lindex $op 2] $type
+                } else {
+                    $encoder newPathVirtualWire $junction [lindex $op 2] $type $rule
+                }
+            }
+            rule {
+                $encoder -delete
+                error "[$net getName]: a wire rule outside a path start"
+            }
+            point {
+                lassign $op - id x y
+                dict set ids $id [$encoder addPoint $x $y]
+            }
+            point_ext {
+                lassign $op - id x y ext
+                dict set ids $id [$encoder addPoint $x $y $ext]
+            }
+            via {
+                dict set ids [lindex $op 1] [$encoder addVia [lindex $op 2]]
+            }
+            tech_via {
+                dict set ids [lindex $op 1] [$encoder addTechVia [lindex $op 2]]
+            }
+            rect {
+                $encoder addRect {*}[lrange $op 1 4]
+            }
+            iterm {
+                $encoder addITerm [lindex $op 1]
+            }
+            bterm {
+                $encoder addBTerm [lindex $op 1]
+            }
+        }
+    }
+    $encoder end
+    $encoder -delete
+}
+
 step "Check the margins"
 set misses [eco_misses]
 if {![llength $misses]} {
@@ -118,7 +240,7 @@ if {![llength $misses]} {
     file copy -force $in_odb $out_odb
     set out [open $out_odb.done w]
     close $out
-    return
+    exit
 }
 puts "ECO round $round: [join $misses {; }]"
 
@@ -183,22 +305,22 @@ foreach name $clock_sinks {
 
 # Lock every cell that kept its master, so legalizing moves only new and resized cells
 step "Legalize the new and resized cells"
-set changed 0
+set changed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
     } else {
-        incr changed
+        lappend changed_cells $name
     }
 }
-puts "$changed cells new or resized"
-if {$changed == 0} {
+puts "[llength $changed_cells] cells new or resized"
+if {![llength $changed_cells]} {
     puts "ECO round $round: the repair changed nothing, so the misses stand"
     file copy -force $in_odb $out_odb
     set out [open $out_odb.stuck w]
     close $out
-    return
+    exit
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -208,41 +330,92 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Route every net afresh from its guides, as the detailed-route stage does. An incremental
-# run on this routed database routes about 120 trunk nets again by itself and left 101
-# clock nets that extraction could not follow from driver to load (release1, round 1),
-# so only the pin check stays incremental.
-step "Route the changed nets and every other net again"
+# Route only the nets whose pins changed and leave every other wire as it is. The router
+# reads a routed path at its layer's default width and ignores the path's rule, so a
+# 0.40 um trunk jog between tracks 0.42 um apart reads as two 0.20 um wires 0.22 um apart:
+# 212 same-net Metal Spacing markers on an untouched 5_route.odb, and about 120 trunk nets
+# routed again to clear them. A FIXED wire is neither routed again nor written back by the
+# router, so every other wire is FIXED while it runs. Signal nets on cells within 2 um of
+# a new or resized cell stay routable, so that the router can move them off its pins.
+step "Route the changed nets"
 set touched {}
 foreach net [$block getNets] {
     set name [$net getName]
-    if {!([info exists pins_before($name)] && $pins_before($name) eq [net_pins $net])} {
-        if {[$net getSigType] eq "CLOCK"} {
-            error "clock net $name changed its pins in the repair"
-        }
-        lappend touched $name
-    }
-    if {[$net isSpecial]} {
+    if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} {
         continue
     }
+    if {[$net getSigType] eq "CLOCK"} {
+        error "clock net $name changed its pins in the repair"
+    }
+    lappend touched $name
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "[llength $touched] nets changed, every net routed again"
+puts "[llength $touched] nets changed"
+
+set units [$block getDbUnitsPerMicron]
+set reach [expr {round(2.0 * $units)}]
+set free [dict create]
+foreach name $changed_cells {
+    set box [[$block findInst $name] getBBox]
+    set x_min [expr {[$box xMin] - $reach}]
+    set y_min [expr {[$box yMin] - $reach}]
+    set x_max [expr {[$box xMax] + $reach}]
+    set y_max [expr {[$box yMax] + $reach}]
+    foreach inst [$block getInsts] {
+        set other [$inst getBBox]
+        if {[$other xMax] < $x_min || [$other xMin] > $x_max || [$other yMax] < $y_min || [$other yMin] > $y_max} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set free [$net getName] 1
+            }
+        }
+    }
+}
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $free [$net getName]]} {
+        continue
+    }
+    set_wire_type $net FIXED
+    lappend held $net
+}
+puts "[dict size $free] signal nets beside the changed cells left routable, [llength $held] nets held FIXED"
+
 global_route -end_incremental -congestion_report_file $report_dir/5_eco${round}_congestion.rpt
 filler_placement $filler_cells
 global_connect
 detailed_route -output_drc $report_dir/5_eco${round}_drc.rpt -verbose 1
 
-# The router rips up neighbours where it repairs, clock nets among them, so a clock net
-# can need a diode again: the hold on clock nets ends here
+# Free the clock nets for antenna repair. A diode on any held net stops the stage below.
 foreach net $clock_nets {
     unset_dont_touch [get_nets [$net getName]]
 }
 repair_routed_antennas -output_drc $report_dir/5_eco${round}_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/5_eco${round}_antenna.rpt
+
+# A diode on a held net would stay unconnected, since the router leaves that net alone
+step "Release the held wires"
+foreach net $held {
+    if {$pins_before([$net getName]) ne [net_pins $net]} {
+        error "held net [$net getName] changed its pins in antenna repair"
+    }
+    set_wire_type $net ROUTED
+}
+set markers 0
+set in [open $report_dir/5_eco${round}_drc.rpt]
+foreach line [split [read $in] "\n"] {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    }
+}
+close $in
+puts "ECO round $round: $markers router violations left"
 
 # Report every clock net whose wires the router changed
 step "Compare the clock wires"
