@@ -311,9 +311,12 @@ These items are open:
   commit: release2 reuses a clean build through detailed routing and redoes
   the ECO and what follows at later commits whose earlier stage inputs are
   unchanged.
-- The routed ECO keeps the cells, pins and routing rule of the clock network
-  but routes every net again, clock nets included, because an incremental
-  route left 101 clock nets open in run ``release1``.
+- In release2 the routed ECO kept the cells, pins and routing rule of the
+  clock network but routed every net again, clock nets included, because an
+  incremental route left 101 clock nets open in run ``release1``. The ECO now
+  holds every unchanged wire and routes only the nets whose pins changed (run
+  ``ecoK``, 0 of 2047 clock nets changed), but no release has been built
+  with it.
 - The worst setup path before the ECO (from
   ``u_trellis.u_tap_turn.index[0]`` to ``stage_sum[10]``) starts at a select
   that drives about 190 multiplexer cells spread over 770 um, and with the RTL

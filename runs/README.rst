@@ -254,6 +254,17 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - router 0, LVS clean, KLayout clean (extra rule decks not run)
      - 1,439,598
      - ``release2.rst``
+   * - ecoK
+     - ``820988b`` ECO on release2's routed database
+     - routed ECO with every unchanged wire held, two rounds (the second
+       only judged), 0 of 2047 clock nets changed
+     - +0.156 (flow's extraction, func slow)
+     - 0
+     - +0.069 (func fast)
+     - not run
+     - router 0
+     - not measured
+     - ``eco_clock.rst``
    * - release2r
      - ``137cb9f`` on release2's build
      - ``signoff run --release``
