@@ -1,6 +1,7 @@
 # Routed ECO round
 
 source [file join [file dirname [info script]] post_place.tcl]
+source $flow_dir/trunk_wires.tcl
 
 set in_odb $::env(ECO_IN)
 set out_odb $::env(ECO_OUT)
@@ -118,7 +119,7 @@ if {![llength $misses]} {
     file copy -force $in_odb $out_odb
     set out [open $out_odb.done w]
     close $out
-    return
+    exit
 }
 puts "ECO round $round: [join $misses {; }]"
 
@@ -183,22 +184,22 @@ foreach name $clock_sinks {
 
 # Lock every cell that kept its master, so legalizing moves only new and resized cells
 step "Legalize the new and resized cells"
-set changed 0
+set changed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
     } else {
-        incr changed
+        lappend changed_cells $name
     }
 }
-puts "$changed cells new or resized"
-if {$changed == 0} {
+puts "[llength $changed_cells] cells new or resized"
+if {![llength $changed_cells]} {
     puts "ECO round $round: the repair changed nothing, so the misses stand"
     file copy -force $in_odb $out_odb
     set out [open $out_odb.stuck w]
     close $out
-    return
+    exit
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -208,41 +209,92 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Route every net afresh from its guides, as the detailed-route stage does. An incremental
-# run on this routed database routes about 120 trunk nets again by itself and left 101
-# clock nets that extraction could not follow from driver to load (release1, round 1),
-# so only the pin check stays incremental.
-step "Route the changed nets and every other net again"
+# Route only the nets whose pins changed and leave every other wire as it is. The router
+# reads a routed path at its layer's default width and ignores the path's rule, so a
+# 0.40 um trunk jog between tracks 0.42 um apart reads as two 0.20 um wires 0.22 um apart:
+# 212 same-net Metal Spacing markers on an untouched 5_route.odb, and about 120 trunk nets
+# routed again to clear them. A FIXED wire is neither routed again nor written back by the
+# router, so every other wire is FIXED while it runs. Signal nets on cells within 2 um of
+# a new or resized cell stay routable, so that the router can move them off its pins.
+step "Route the changed nets"
 set touched {}
 foreach net [$block getNets] {
     set name [$net getName]
-    if {!([info exists pins_before($name)] && $pins_before($name) eq [net_pins $net])} {
-        if {[$net getSigType] eq "CLOCK"} {
-            error "clock net $name changed its pins in the repair"
-        }
-        lappend touched $name
-    }
-    if {[$net isSpecial]} {
+    if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} {
         continue
     }
+    if {[$net getSigType] eq "CLOCK"} {
+        error "clock net $name changed its pins in the repair"
+    }
+    lappend touched $name
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "[llength $touched] nets changed, every net routed again"
+puts "[llength $touched] nets changed"
+
+set units [$block getDbUnitsPerMicron]
+set reach [expr {round(2.0 * $units)}]
+set free [dict create]
+foreach name $changed_cells {
+    set box [[$block findInst $name] getBBox]
+    set x_min [expr {[$box xMin] - $reach}]
+    set y_min [expr {[$box yMin] - $reach}]
+    set x_max [expr {[$box xMax] + $reach}]
+    set y_max [expr {[$box yMax] + $reach}]
+    foreach inst [$block getInsts] {
+        set other [$inst getBBox]
+        if {[$other xMax] < $x_min || [$other xMin] > $x_max || [$other yMax] < $y_min || [$other yMin] > $y_max} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set free [$net getName] 1
+            }
+        }
+    }
+}
+set held [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $free [$net getName]]} {
+        continue
+    }
+    dict set held [$net getName] [wire_steps $net]
+}
+set covers [hold_wires $held]
+puts "[dict size $free] signal nets beside the changed cells left routable, [dict size $held] nets held FIXED, $covers rule segments covered to their full width"
+
 global_route -end_incremental -congestion_report_file $report_dir/5_eco${round}_congestion.rpt
 filler_placement $filler_cells
 global_connect
 detailed_route -output_drc $report_dir/5_eco${round}_drc.rpt -verbose 1
 
-# The router rips up neighbours where it repairs, clock nets among them, so a clock net
-# can need a diode again: the hold on clock nets ends here
+# Free the clock nets for antenna repair. A diode on any held net stops the stage below.
 foreach net $clock_nets {
     unset_dont_touch [get_nets [$net getName]]
 }
 repair_routed_antennas -output_drc $report_dir/5_eco${round}_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/5_eco${round}_antenna.rpt
+
+# A diode on a held net would stay unconnected, since the router leaves that net alone
+step "Release the held wires"
+dict for {name steps} $held {
+    if {$pins_before($name) ne [net_pins [$block findNet $name]]} {
+        error "held net $name changed its pins in antenna repair"
+    }
+}
+release_wires $held ROUTED
+set markers 0
+set in [open $report_dir/5_eco${round}_drc.rpt]
+foreach line [split [read $in] "\n"] {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    }
+}
+close $in
+puts "ECO round $round: $markers router violations left"
 
 # Report every clock net whose wires the router changed
 step "Compare the clock wires"

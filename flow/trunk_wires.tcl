@@ -34,6 +34,8 @@ proc wire_steps {net} {
             lappend steps [list point {*}[$decoder getPoint_ext]]
         } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
             lappend steps [list via [[$decoder getTechVia] getName]]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            lappend steps [list block_via [[$decoder getVia] getName]]
         } elseif {$opcode == $odb::dbWireDecoder_RECT} {
             lappend steps [list patch {*}[lindex $patches $patch]]
             incr patch
@@ -90,13 +92,18 @@ proc write_wire_steps {net steps type {width_patches 0}} {
             }
             point {
                 $encoder addPoint {*}$values
+                lassign $values x y extension
                 if {$rule ne "NULL" && $last ne ""} {
-                    lappend covers [list $layer [$rule getWidth] {*}$last {*}$values]
+                    lappend covers [list $layer [$rule getWidth] {*}$last $x $y $extension]
                 }
-                set last $values
+                set last [list $x $y $extension]
             }
             via {
                 $encoder addTechVia [$tech findVia [lindex $values 0]]
+                set last {}
+            }
+            block_via {
+                $encoder addVia [$block findVia [lindex $values 0]]
                 set last {}
             }
             patch {
