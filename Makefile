@@ -43,11 +43,11 @@ synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.checked
 cts: $(BUILD)/4_cts.odb
-route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_1_grt.odb $(REPORTS)/5_congestion.png
 droute: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.odb
-gds: $(BUILD)/6_final.gds
+gds: $(BUILD)/6_final.gds $(REPORTS)/6_units.png $(REPORTS)/5_congestion.png
 
 # Rewrite a stamp only when the hash of the stage's inputs changes, so make redoes a stage on content, not dates
 define stamp
@@ -172,6 +172,22 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sha
 	mv $(BUILD)/6_final.new.gds $@
 	klayout -zz -r flow/image.py -rd layout=$(BUILD)/6_final.def -rd png=$(REPORTS)/6_final.png
 
+# Pictures of the cells by unit and of the global route's usage. Their scripts are in no
+# stage's stamp, so a change to them redoes only the picture. PICTURE_RUN names the
+# build in the titles.
+PICTURE_RUN ?= $(shell git describe --always --dirty 2>/dev/null)
+$(REPORTS)/6_units.png: $(BUILD)/6_final.odb flow/unit_cells.tcl flow/unit_map.py
+	@mkdir -p $(LOGS) $(REPORTS)
+	UNITS_ODB=$(BUILD)/6_final.odb UNITS_TABLE=$(BUILD)/6_units.tsv $(OPENROAD) flow/unit_cells.tcl 2>&1 | tee $(LOGS)/6_units.log
+	klayout -zz -r flow/unit_map.py -rd table=$(BUILD)/6_units.tsv -rd png=$@ \
+		-rd title="6_final.odb of $(PICTURE_RUN): placed cells by unit" 2>&1 | tee -a $(LOGS)/6_units.log
+
+$(REPORTS)/5_congestion.png: $(BUILD)/5_1_grt.odb flow/congestion_cells.tcl flow/congestion_map.py
+	@mkdir -p $(LOGS) $(REPORTS)
+	CONGESTION_ODB=$(BUILD)/5_1_grt.odb CONGESTION_TABLE=$(BUILD)/5_congestion.tsv $(OPENROAD) flow/congestion_cells.tcl 2>&1 | tee $(LOGS)/5_congestion.log
+	klayout -zz -r flow/congestion_map.py -rd table=$(BUILD)/5_congestion.tsv -rd png=$@ \
+		-rd title="5_1_grt.odb of $(PICTURE_RUN): global route usage by gcell" 2>&1 | tee -a $(LOGS)/5_congestion.log
+
 # The flow's timing of the final database in each mode at each corner, from its own
 # extraction read as sign-off reads it, one session each
 .PHONY: correlate
@@ -197,7 +213,7 @@ MODEL_SDC := $(BUILD)/monteria_eq_model.sdc
 views: $(VIEWS)/monteria_eq.gds $(VIEWS)/monteria_eq.v $(VIEW_SDCS) $(VIEW_LIBS) $(VIEWS)/checked
 
 # The GDS view is a hard link to the merged 6_final.gds that sign-off reads
-$(VIEWS)/monteria_eq.gds: $(BUILD)/6_final.gds
+$(VIEWS)/monteria_eq.gds: $(BUILD)/6_final.gds $(REPORTS)/6_units.png $(REPORTS)/5_congestion.png
 	@mkdir -p $(VIEWS)
 	ln -f $< $@ 2>/dev/null || cp $< $@
 
