@@ -24,6 +24,10 @@ foreach name [dict keys $trunk_wires] {
 step "Route in detail"
 detailed_route -output_drc $report_dir/5_route_drc.rpt -output_maze $build_dir/5_maze.log -verbose 1
 
+# The antenna checker would count the patches as metal, so it sees the trunks as drawn
+step "Hold the trunks without their width patches"
+release_wires $trunk_wires FIXED
+
 # Repair antennas again on the real wires, then route what changed
 step "Repair antennas on the routed wires"
 repair_routed_antennas -output_drc $report_dir/5_route_drc.rpt -output_maze $build_dir/5_maze.log -verbose 1

@@ -271,6 +271,9 @@ filler_placement $filler_cells
 global_connect
 detailed_route -output_drc $report_dir/5_eco${round}_drc.rpt -verbose 1
 
+# The antenna checker would count the patches as metal, so it sees the held wires as drawn
+release_wires $held FIXED
+
 # Free the clock nets for antenna repair. A diode on any held net stops the stage below.
 foreach net $clock_nets {
     unset_dont_touch [get_nets [$net getName]]

@@ -139,7 +139,8 @@ proc write_wire_steps {net steps type {width_patches 0}} {
     }
     $encoder end
     $encoder -delete
-    $net setWireType $type
+    # The antenna checker takes a net that is not ROUTED for one without detailed routing
+    $net setWireType ROUTED
     return [llength $covers]
 }
 
