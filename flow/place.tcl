@@ -3,55 +3,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 
-# Collect the buffers that placement put on a net of more than min_loads loads,
-# through every level of its tree
-proc high_fanout_tree_buffers {min_loads} {
-    set block [ord::get_db_block]
-    set found {}
-    set net_count 0
-    foreach net [$block getNets] {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || [placement_buffer $driver]} {
-            continue
-        }
-        set buffers {}
-        set loads 0
-        set pending [list $net]
-        while {[llength $pending]} {
-            set next [lindex $pending 0]
-            set pending [lrange $pending 1 end]
-            foreach iterm [$next getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                if {[placement_buffer $inst]} {
-                    lappend buffers $inst
-                    lappend pending [[$inst findITerm X] getNet]
-                } else {
-                    incr loads
-                }
-            }
-        }
-        if {$loads > $min_loads && [llength $buffers]} {
-            lappend found {*}$buffers
-            incr net_count
-        }
-    }
-    puts "place: [llength $found] buffers in the trees of $net_count nets of more than $min_loads loads"
-    return $found
-}
-
-# Timing-driven placement names its buffers place<N>; port buffers are left alone
-proc placement_buffer {inst} {
-    return [expr {[string match place* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
-}
-
 step "Load the floorplan"
 load_stage $build_dir/2_floorplan.odb
 set block [ord::get_db_block]
@@ -73,28 +24,9 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 step "Stitch the scan chains by location"
 scan_stitch $report_dir/3_scan_chains.rpt
 
-# Timing-driven placement buffers each net along its Steiner tree and trades positive
-# slack for area, so a net whose loads lie along a band gets a deep chain of
-# sg13g2_buf_1 (ten levels on u_trellis.u_tap_turn.index[0]). Remove those trees on
-# nets of more than eight times the fanout limit, so that design repair splits their
-# loads by region into a tree, and size the new trees by timing repair.
-step "Remove the buffer chains of high-fanout nets"
-set tree_buffers [high_fanout_tree_buffers 64]
-# Without instances remove_buffers removes every buffer in the design
-if {[llength $tree_buffers]} {
-    remove_buffers {*}[lmap inst $tree_buffers {$inst getName}]
-}
-
 step "Repair slew, capacitance and fanout"
 estimate_parasitics -placement
 repair_design
-
-# Timing repair only sizes and swaps here: its rebuffering follows the Steiner tree
-# again, and in run trees1 it put 26 sg13g2_buf_1 in series on one path (placed WNS
-# -0.324 ns against -0.024 ns without it).
-step "Size the new trees for setup"
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 200 -skip_buffering
 
 step "Legalize"
 detailed_placement
