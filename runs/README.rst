@@ -264,3 +264,33 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - as release2
      - 1,439,598
      - ``release2.rst``
+   * - keep0
+     - ``939fc09`` with ``-keep_resize_below_overflow 0``
+     - placement
+     - -8.422
+     - -4,325.3
+     - not judged
+     - not run
+     - not run
+     - 1,318,702
+     - ``select_tree.rst``
+   * - trees1
+     - ``939fc09`` with the high-fanout trees rebuilt, timing repair buffering
+     - placement
+     - -0.324
+     - -0.4
+     - not judged
+     - not run
+     - not run
+     - 1,320,058
+     - ``select_tree.rst``
+   * - trees2
+     - ``3c175f2``
+     - placement, tree, global route (flow reverted after it)
+     - -0.024 placed, -0.522 after the tree, -0.896 at global route
+     - -0.0 / -0.8 / -5.8
+     - +0.090 (fast, after the tree and at global route)
+     - 0
+     - not run
+     - 1,319,441 (placed)
+     - ``select_tree.rst``
