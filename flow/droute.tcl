@@ -11,6 +11,27 @@ if {![grt::have_routes]} {
     error "5_1_grt.odb holds no global routes"
 }
 
+step "Place the diodes of the trunk pass"
+set block [ord::get_db_block]
+set in [open $build_dir/5_trunk_diodes.txt]
+set diodes [split [string trim [read $in]] "\n"]
+close $in
+if {[llength $diodes]} {
+    remove_fillers
+    foreach line $diodes {
+        lassign $line name master_name x y orient pin net_name
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm $pin] connect [$block findNet $net_name]
+    }
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose -report_file_name $report_dir/5_route_check_placement.rpt
+}
+puts "[llength $diodes] trunk diodes placed"
+
 # Put the trunks in as fixed wires, so that the router routes every other net around them
 # and never rips them up
 step "Hold the routed trunks"

@@ -25,6 +25,21 @@ set_routing_layers -signal $trunk_layers -clock $trunk_layers
 step "Route the trunks"
 detailed_route -output_drc $report_dir/5_trunk_drc.rpt -verbose 1
 
+# Repair the trunks' antennas here, since the signal pass holds the trunks fixed and
+# could not connect a diode to them. A Metal4 run that reaches a gate by its via stack
+# before Metal5 joins it to the driver broke the ratio on 10 trunk nets (run AG).
+step "Repair antennas on the trunks"
+set diodes_before {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes_before [$inst getName]
+    }
+}
+repair_routed_antennas -output_drc $report_dir/5_trunk_drc.rpt -verbose 1
+if {[check_antennas -report_file $report_dir/5_trunk_antenna.rpt]} {
+    error "antenna violations left on the trunks, see $report_dir/5_trunk_antenna.rpt"
+}
+
 # The signal pass treats these wires as fixed, so it cannot mend a violation on them
 step "Check the trunks"
 set in [open $report_dir/5_trunk_drc.rpt]
@@ -40,3 +55,21 @@ foreach net $trunk_nets {
 }
 save_wires $trunk_nets $build_dir/5_trunk_wires.txt
 puts "[llength $trunk_nets] trunk wires saved"
+
+step "Save the trunk diodes"
+set out [open $build_dir/5_trunk_diodes.txt w]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" || [$inst getName] in $diodes_before} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            puts $out [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [[$iterm getMTerm] getName] [$net getName]]
+            incr diodes
+        }
+    }
+}
+close $out
+puts "$diodes diodes on the trunks saved"
