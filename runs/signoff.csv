@@ -10,11 +10,11 @@ monteria_eq,core_area_um2,3.17698e+06
 monteria_eq,die_area_um2,3.25629e+06
 monteria_eq,excepted_endpoints,21440
 monteria_eq,exceptions,20
-monteria_eq,hold_slack_ns,0.066622
+monteria_eq,hold_slack_ns,0.066378
 monteria_eq,max_delays_ns,7.5
 monteria_eq,period_ns,7.5
-monteria_eq,power_mw,105.859
-monteria_eq,setup_slack_ns,0.189416
+monteria_eq,power_mw,105.832
+monteria_eq,setup_slack_ns,0.259007
 monteria_eq,synth_cells,150670
 monteria_eq,timed_endpoints,63206
-monteria_eq,wire_length_um,4.21495e+06
+monteria_eq,wire_length_um,4.20994e+06
