@@ -101,9 +101,10 @@ block synchronizes everything that crosses between them. Drive both pins from
 clock buffers at least as strong as ``sg13g2_buf_8``, which is the driver that
 the constraints assume at both clock pins.
 
-The table gives the ``clk`` tree of run ``release2`` from its clock-tree
-report, counted from the ``clk`` pin with the derates of the constraints and
-wire parasitics extracted at nominal capacitance. The insertion delay is the
+The table gives the ``clk`` tree of run ``rel3`` (release 1.1) from its
+clock-tree report, counted from the ``clk`` pin with the derates of the
+constraints and wire capacitance scaled by 1.12 at slow and 0.88 at fast, as
+sign-off scales it. Sign-off's own skew on the same database is 0.322 ns. The insertion delay is the
 latest arrival at any sink, SRAM clock pins included.
 
 .. list-table::
@@ -115,15 +116,15 @@ latest arrival at any sink, SRAM clock pins included.
      - Insertion delay
      - Skew
    * - slow
-     - 1.591 ns
-     - 1.790 ns
-     - 1.919 ns
-     - 0.328 ns
+     - 1.635 ns
+     - 1.830 ns
+     - 1.978 ns
+     - 0.343 ns
    * - fast
-     - 0.718 ns
-     - 0.832 ns
-     - 0.932 ns
-     - 0.214 ns
+     - 0.696 ns
+     - 0.805 ns
+     - 0.895 ns
+     - 0.199 ns
 
 Because the port budgets count from the mean register arrival, balance your
 tree so that the chip's registers on paths to and from the block see ``clk``
@@ -215,7 +216,7 @@ Test
 Hold ``scan_en`` and ``test_mode`` low in functional operation. In scan shift
 both are high and both clocks run at 40 ns. There are eight chains, each from
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 run on ``clk`` and chain 7 on
-``pclk``. In run ``release2`` the ``clk`` chains were 1,501 to 1,503 flops long
+``pclk``. In run ``rel3`` the ``clk`` chains were 1,501 to 1,503 flops long
 and the ``pclk`` chain 67. ``scan_out`` has no meaning in functional
 operation.
 
@@ -227,7 +228,7 @@ vias where its stripes cross them. The static IR figure of the block assumes
 145 feed points on each net, five on each strap, spaced evenly over its length
 at about y = 157, 448, 739, 1,030 and 1,321 um (291 um apart). Each point
 stands for a crossing of a TopMetal2 stripe with the strap. With this feed the
-worst static drop was 0.14% (1.62 mV) in run ``release2``, under the workload of
+worst static drop was 0.14% (1.63 mV) in run ``rel3``, under the workload of
 the bench in functional mode, against a limit of 3% per rail. Cross each strap
 at least at these five heights, because a sparser feed gives a larger drop.
 
@@ -299,28 +300,18 @@ symbol, so a channel with a late main echo (h3 stronger than h0, say) loses
 several decibels, and the noise predictor cannot recover it (the interface
 specification, section Tap stream).
 
-The block's whole sign-off run ``release2`` and its release run passed, but
-the block is not signed off, because the project's own trunk report fails.
-These items are open:
+Release 1.1 (run ``rel3``) passed the whole sign-off run and every own
+check of the project, trunks on Metal4 and Metal5 included. These items are
+open:
 
-- In run ``release2``, 891 clock-trunk segments on 292 of the 484 trunk nets
-  lie on Metal2 and Metal3 beyond the 0.90 um pin-access reach, where the
-  detailed router reaches and joins buffer pins below the Metal4 and Metal5
-  trunk layers.
-- The block was not built by one ``make signoff`` from a clean checkout at one
-  commit: release2 reuses a clean build through detailed routing and redoes
-  the ECO and what follows at later commits whose earlier stage inputs are
-  unchanged.
-- In release2 the routed ECO kept the cells, pins and routing rule of the
-  clock network but routed every net again, clock nets included, because an
-  incremental route left 101 clock nets open in run ``release1``. The ECO now
-  holds every unchanged wire and routes only the nets whose pins changed (run
-  ``ecoK``, 0 of 2047 clock nets changed), but no release has been built
-  with it.
-- The worst setup path before the ECO (from
-  ``u_trellis.u_tap_turn.index[0]`` to ``stage_sum[10]``) starts at a select
-  that drives about 190 multiplexer cells spread over 770 um, and with the RTL
-  frozen the ECO resizes one cell on it.
+- The release build was not one ``make signoff`` from an empty folder at one
+  commit: its first run was stopped in trunk routing and run again after a
+  fix to that stage, with the earlier stages kept.
+- Setup at the slow corner is met only after the routed ECO (-0.086 ns
+  before it). The worst path of release 1.0 before the ECO started at
+  ``u_trellis.u_tap_turn.index[0]``, a select that drives 168 multiplexer
+  cells spread over 770 um, and with the RTL frozen three flow attempts to
+  buffer it as a tree lost timing elsewhere.
 - The extra (maximal) rule decks of the kit and the density rules are not
   part of sign-off, and in run ``signoff6`` the maximal front-end deck and the
   latch-up deck for LU.c and LU.c1 had not finished after 2.5 hours, so those

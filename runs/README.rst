@@ -305,3 +305,33 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - not run
      - 1,319,441 (placed)
      - ``select_tree.rst``
+   * - A0, A1, A2, A3
+     - ``939fc09`` trunk-only routes on release2's global routes
+     - trunk nets routed alone
+     - not timed
+     - not timed
+     - not timed
+     - as release2
+     - router 0 (A0, A1, A3); A2 stopped (``DRT-0218``)
+     - as release2
+     - ``trunk_layers.rst``
+   * - AG
+     - ``d7a2f4a`` on release2's global routes
+     - trunk routing, detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - as release2
+     - router 0; stopped in antenna repair on a fixed trunk
+     - as release2
+     - ``trunk_layers.rst``
+   * - rel3
+     - clean clone, flow ``9fe1a4b``, sign-off at ``cc3e4b2``
+     - ``make views``, ``make signoff`` (SIGNOFF PASS, 29)
+     - +0.259 (-0.086 before the ECO)
+     - 0
+     - +0.066 (func fast)
+     - 0
+     - 0 (router, KLayout)
+     - 1,439,600
+     - ``rel3.rst``

@@ -180,3 +180,19 @@ nets within 2 um of each changed cell routable, and a clock net there stays
 held. The router still sweeps the whole die in iterations 0 to 2 with 4
 changed nets, so most of the route time is pin access and those sweeps.
 The typical corner is not timed by the ECO.
+
+In the release build
+--------------------
+
+Since run ``ecoK`` the held wires are written from their steps with a patch
+of the full rule width over each segment of a rule path while the router
+runs (``flow/trunk_wires.tcl``), as the detailed-route stage holds the
+trunks, so a changed net is no longer routed against a 0.20 um view of a
+trunk. The patches are removed before antenna repair, and the net stays
+ROUTED while its paths are FIXED, since the antenna checker treats any other
+net as one without detailed routing (``ANT-0016`` in run AG). In run ``rel3``
+the ECO ran three rounds in 26.7 minutes on eight threads (round 1 11.0,
+round 2 10.7, round 3 only judged), changed 3 and then 1 cells, ended each
+routing round with 0 router violations, and the clock wire check passed
+(``PASS clock wires: 2047 clock nets, every shape as in 5_route.odb``).
+Setup at func slow went from -0.086 to +0.259 ns at sign-off.
