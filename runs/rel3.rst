@@ -45,7 +45,7 @@ The clone lies outside ``/work``, so sign-off found no lock to compare there.
 The release run (``signoff run signoff/monteria_eq.toml --release``, run
 rel3r) read the same build from the working repository, where the lock is
 compared, and ended ``SIGNOFF PASS monteria_eq: 31 passed; not applicable:
-frozen, levels, faults`` in 17 minutes, the record check included
+frozen, levels, faults`` in 20 minutes, the record check included
 (``release_run.txt``).
 
 Stage times
