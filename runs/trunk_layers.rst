@@ -106,3 +106,10 @@ path's rule, so it would take a 0.40 um trunk for a 0.20 um wire and could
 route a neighbour into it. While it runs, each trunk segment is also covered
 by a patch of its full width (4,461 segments), which it reads as drawn. The
 patches are removed before the database is written.
+
+The wire comparison that ends the stage was seen to fail once: on release2's
+global routes with the saved trunk wires of A1 held and released, it found no
+difference, and after one point of ``clknet_1_0_0_clk`` was moved by one
+track (0.48 um) it named that net alone. The trunk report on rel3's final
+database found 0 segments below Metal4 away from a pin on 484 trunk nets
+(``runs/rel3/trunk.txt``).
