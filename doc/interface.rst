@@ -282,8 +282,9 @@ that completes with ``apb_pslverr`` returns ``apb_prdata`` 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D51_0100
-     - block identifier and version
+     - 0x4D51_0102
+     - bits 31:16 block identifier 0x4D51, bits 15:0 version (0x0102 is
+       release 1.2)
    * - 0x004
      - ``CTRL``
      - RW
@@ -310,19 +311,24 @@ that completes with ``apb_pslverr`` returns ``apb_prdata`` 0.
      - one enable for each bit of ``IRQ_STATUS``
    * - 0x014
      - ``BURST_COUNT``
-     - RO
+     - RC
      - 0
-     - bursts completed, 16 bits, wraps
+     - bursts completed since the last read, 16 bits, wraps
    * - 0x018
      - ``DROP_COUNT``
-     - RO
+     - RC
      - 0
-     - bursts dropped, 16 bits, wraps
+     - bursts dropped since the last read, 16 bits, wraps
    * - 0x01C
      - ``SLOT_VALID``
      - RO
      - 0
      - bits 4:0, one valid bit for each slot of the predictor store
+   * - 0x020
+     - ``IRQ_SET``
+     - WO
+     - none
+     - a write of 1 to bits 5:0 sets that bit of ``IRQ_STATUS``
    * - 0x800 to 0x9FC
      - ``STORE``
      - RO
@@ -330,9 +336,31 @@ that completes with ``apb_pslverr`` returns ``apb_prdata`` 0.
      - predictor store word w (0 to 63), low half at 0x800 + 8w, high half at
        0x804 + 8w
 
+Every address from 0x024 to 0x7FC and from 0xA00 up is unlisted.
+
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set with its enable set.
 When an event and a write of 1 to the same status bit meet in one ``clk``
-cycle, the bit stays set. While ``CTRL.ENABLE`` is 0, ``smp_ready`` and
+cycle, the bit stays set.
+
+A write to ``IRQ_SET`` sets each ``IRQ_STATUS`` bit whose data bit is 1,
+exactly as that bit's event would, so ``irq`` follows ``IRQ_ENABLE`` and a
+driver can test the interrupt line and its handler without a burst. Data bits
+31:6 are ignored. A read of ``IRQ_SET`` returns 0 and completes without
+``apb_pslverr``. The register block serves one access at a time, so an
+``IRQ_SET`` write and an ``IRQ_STATUS`` clear never meet in one cycle and take
+effect in the order of the accesses. When an ``IRQ_SET`` write and an event
+meet on one bit in one cycle, the bit is set.
+
+A read of ``BURST_COUNT`` or ``DROP_COUNT`` returns the count before the read
+and clears the counter, so each read gives the count of one interval. An
+event in the cycle of the read counts into the next interval, so the next
+read returns at least 1 and no event is lost. A read that completes with
+``apb_pslverr`` clears nothing, and ``rst_n`` clears both counters. A counter
+wraps to 0 at the 65,536th event of one interval.
+
+Release 1.1 differs in three places. ``ID`` reads 0x4D51_0100, the counters
+are read-only (RO) and count from ``rst_n`` only, and 0x020 is unlisted, so an
+access to it completes with ``apb_pslverr``. While ``CTRL.ENABLE`` is 0, ``smp_ready`` and
 ``tap_ready`` are low; bursts already accepted are completed.
 
 A ``STORE`` read of a slot whose valid bit is clear, or of words 60 to 63,
@@ -355,9 +383,10 @@ When the core reads ``STORE`` while the fit is writing or reading the
 predictor store, the read waits until the fit leaves the store free for one
 cycle. The fit never waits for the host.
 
-A register write and an event on the same register in the same cycle: the
-event wins for ``IRQ_STATUS`` (see above), the counters count the event, and
-``CTRL`` takes the write.
+A register access and an event on the same register in the same cycle: the
+event wins over an ``IRQ_STATUS`` clear, an ``IRQ_SET`` write and the event
+both set the bit, a counter read returns the count before the event and
+leaves the event in the counter, and ``CTRL`` takes the write.
 
 Resets
 ------
@@ -385,7 +414,9 @@ bypassed.
      - 4 ``pclk`` cycles
      - The bridge returns to idle and ``apb_pready`` is low. An access in
        flight is abandoned on the APB side. If its request had already reached
-       the core, the core still carries out that one register access once.
+       the core, the core still carries out that one register access once, so
+       an abandoned counter read still clears its counter and that interval's
+       count is lost.
        Core state and traffic are untouched.
    * - both
      - each its own length, overlapping
