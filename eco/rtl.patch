@@ -43,7 +43,7 @@
 +  assign writable = is_irq_set | (index == REG_CTRL) | (index == REG_IRQ_STATUS) | (index == REG_IRQ_ENABLE);
    assign access_error = ~(is_register | is_store) | (hold_write & ~(is_register & writable));
    assign register_write = serve & hold_write & ~access_error;
-+  assign register_read = serve & ~hold_write & ~access_error;
++  assign register_read = serve & ~hold_write & is_register;
  
    // Select the read value
    always_comb begin
