@@ -340,7 +340,8 @@ Every address from 0x024 to 0x7FC and from 0xA00 up is unlisted.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set with its enable set.
 When an event and a write of 1 to the same status bit meet in one ``clk``
-cycle, the bit stays set.
+cycle, the bit stays set. While ``CTRL.ENABLE`` is 0, ``smp_ready`` and
+``tap_ready`` are low; bursts already accepted are completed.
 
 A write to ``IRQ_SET`` sets each ``IRQ_STATUS`` bit whose data bit is 1,
 exactly as that bit's event would, so ``irq`` follows ``IRQ_ENABLE`` and a
@@ -354,14 +355,15 @@ meet on one bit in one cycle, the bit is set.
 A read of ``BURST_COUNT`` or ``DROP_COUNT`` returns the count before the read
 and clears the counter, so each read gives the count of one interval. An
 event in the cycle of the read counts into the next interval, so the next
-read returns at least 1 and no event is lost. A read that completes with
+read returns at least 1 and no event is lost. A counter is read-only in the
+sense of the first paragraph, so a write to it completes with ``apb_pslverr``
+and leaves the count. A read that completes with
 ``apb_pslverr`` clears nothing, and ``rst_n`` clears both counters. A counter
 wraps to 0 at the 65,536th event of one interval.
 
 Release 1.1 differs in three places. ``ID`` reads 0x4D51_0100, the counters
 are read-only (RO) and count from ``rst_n`` only, and 0x020 is unlisted, so an
-access to it completes with ``apb_pslverr``. While ``CTRL.ENABLE`` is 0, ``smp_ready`` and
-``tap_ready`` are low; bursts already accepted are completed.
+access to it completes with ``apb_pslverr``.
 
 A ``STORE`` read of a slot whose valid bit is clear, or of words 60 to 63,
 returns 0. Slot s holds words 12s to 12s+11, as the plan describes.
