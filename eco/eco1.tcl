@@ -85,6 +85,8 @@ proc add_cell {name master pins} {
     if {$inst eq "NULL"} {
         error "cannot create eco1_$name"
     }
+    $inst setLocation {*}$::core_center
+    $inst setPlacementStatus PLACED
     foreach {pin net} $pins {
         if {[string match eco1_* $net] || $net eq ""} {
             set net_name [expr {$net eq "" ? "eco1_${name}_net" : "${net}_net"}]
@@ -116,7 +118,12 @@ proc feed_data_input {register_inst net_name} {
     [$register_inst findITerm D] connect [$block findNet ${net_name}_net]
 }
 
+# The global router follows every change from here, so each new cell is placed when made
 step "Map the change"
+remove_fillers
+global_route -start_incremental
+set core [$block getCoreArea]
+set core_center [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 set nets_before [dict create]
 foreach net [$block getNets] {
     dict set nets_before [$net getName] [net_pins $net]
@@ -255,8 +262,6 @@ for {set round 0} {$round < 20} {incr round} {
         }
     }
 }
-remove_fillers
-global_route -start_incremental
 set old_status [dict create]
 foreach inst [$block getInsts] {
     if {[string match eco1_* [$inst getName]]} {
