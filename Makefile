@@ -21,9 +21,10 @@ SDC := constraints/monteria_eq.sdc
 OPENROAD := openroad -exit -no_splash -threads $(NUM_CORES)
 ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/monteria_eq/base
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) WORK_HOME=$(ORFS_WORK) \
-	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(RTL_FILES))"
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) WORK_HOME=$(1) \
+	NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(2))"
+ORFS := $(call orfs,$(ORFS_WORK),$(RTL_FILES))
 
 # Inputs of each stage, hashed into its stamp
 SYNTH_INPUTS := $(RTL_FILES) flow/config.mk
@@ -86,15 +87,20 @@ $(STAMPS)/finish.sha: $(BUILD)/5_eco.odb FORCE
 $(STAMPS)/gds.sha: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$(GDS_INPUTS))
 
-# Synthesis by the flow engine, then the cell count without buffers and ties
-$(BUILD)/1_synth.odb: $(STAMPS)/synth.sha
-	@mkdir -p $(LOGS) $(REPORTS)
-	@echo "flow: synthesis of $(words $(RTL_FILES)) files"
-	$(ORFS) clean_synth synth 2>&1 | tee $(LOGS)/1_synth.log
-	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
-	cp $(ORFS_RESULTS)/1_synth.odb $@.new
-	SYNTH_ODB=$@.new $(OPENROAD) flow/synth_report.tcl 2>&1 | tee $(LOGS)/1_synth_report.log
+# Synthesis by the flow engine, then the cell count without buffers and ties. Arguments:
+# build folder, engine call, engine results, sources, environment of the report session
+define synthesize
+	@mkdir -p $(1)/logs $(1)/reports
+	@echo "flow: synthesis of $(words $(4)) files"
+	$(2) clean_synth synth 2>&1 | tee $(1)/logs/1_synth.log
+	cp $(3)/1_2_yosys.v $(1)/1_synth.v
+	cp $(3)/1_synth.odb $@.new
+	$(if $(5),$(5) )SYNTH_ODB=$@.new $(OPENROAD) flow/synth_report.tcl 2>&1 | tee $(1)/logs/1_synth_report.log
 	mv $@.new $@
+endef
+
+$(BUILD)/1_synth.odb: $(STAMPS)/synth.sha
+	$(call synthesize,$(BUILD),$(ORFS),$(ORFS_RESULTS),$(RTL_FILES))
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	@mkdir -p $(LOGS)
@@ -159,18 +165,22 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish.sha
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_GDS := $(foreach name,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(name).gds)
 SRAM_LEF := $(patsubst %.gds,%.lef,$(subst /gds/,/lef/,$(SRAM_GDS)))
-$(BUILD)/6_final.gds: $(STAMPS)/gds.sha
-	cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(BUILD)/klayout_tech.lef
+define stream_gds
+	cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(1)/klayout_tech.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-		--output $(BUILD)/klayout.lyt --lef-files $(BUILD)/klayout_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
-		--reference-dir $(BUILD) --map-files $(wildcard $(PLATFORM_DIR)/*map)
+		--output $(1)/klayout.lyt --lef-files $(1)/klayout_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
+		--reference-dir $(1) --map-files $(wildcard $(PLATFORM_DIR)/*map)
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	klayout -zz -rd design_name=monteria_eq -rd in_def=$(BUILD)/6_final.def \
+	klayout -zz -rd design_name=monteria_eq -rd in_def=$(1)/6_final.def \
 		-rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file="" \
-		-rd out_file=$(BUILD)/6_final.new.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
-	mv $(BUILD)/6_final.new.gds $@
-	klayout -zz -r flow/image.py -rd layout=$(BUILD)/6_final.def -rd png=$(REPORTS)/6_final.png
+		-rd out_file=$(1)/6_final.new.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/6_gds.log
+	mv $(1)/6_final.new.gds $@
+	klayout -zz -r flow/image.py -rd layout=$(1)/6_final.def -rd png=$(1)/reports/6_final.png
+endef
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.sha
+	$(call stream_gds,$(BUILD))
 
 # Pictures of the cells by unit and of the global route's usage. Their scripts are in no
 # stage's stamp, so a change to them redoes only the picture. PICTURE_RUN names the
@@ -280,3 +290,5 @@ formal:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+include eco/eco1.mk

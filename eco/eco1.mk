@@ -1,0 +1,53 @@
+# Release 1.2 functional ECO
+
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_BUILD := $(ECO1)/flow
+ECO1_STAMPS := $(ECO1_BUILD)/stamps
+ECO1_LOGS := $(ECO1_BUILD)/logs
+ECO1_VIEWS := $(ECO1)/views
+ECO1_PATCHES := $(wildcard eco/rtl.patch eco/test.patch)
+ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+
+ECO1_ORFS_WORK := $(CURDIR)/$(ECO1)/orfs
+ECO1_ORFS := $(call orfs,$(ECO1_ORFS_WORK),$(ECO1_RTL_FILES))
+
+# Inputs of each step, hashed into its stamp
+ECO1_SRC_INPUTS := $(shell find rtl tb model -type f ! -name '*.pyc' | sort) $(ECO1_PATCHES)
+ECO1_SYNTH_INPUTS := $(ECO1_RTL_FILES) flow/config.mk
+
+.PHONY: eco1-src eco1-synth
+
+eco1-src: $(ECO1_SRC)/patches.log
+eco1-synth: $(ECO1_BUILD)/1_synth.odb $(ECO1_BUILD)/registers.checked
+
+$(ECO1_STAMPS)/%.sha: private STAMPS := $(ECO1_STAMPS)
+
+$(ECO1_STAMPS)/eco1_src.sha: FORCE
+	$(call stamp,$(ECO1_SRC_INPUTS))
+
+$(ECO1_STAMPS)/eco1_synth.sha: $(ECO1_SRC)/patches.log FORCE
+	$(call stamp,$(ECO1_SYNTH_INPUTS))
+
+# Copy the sources and apply the patches, exactly or not at all. The synthesis takes the
+# files that design.json lists, so a patch may not add an RTL file.
+$(ECO1_SRC)/patches.log: $(ECO1_STAMPS)/eco1_src.sha
+	rm -rf $(ECO1_SRC) $(ECO1_SRC).new
+	mkdir -p $(ECO1_SRC).new
+	cp -r rtl tb model $(ECO1_SRC).new/
+	for patch in $(ECO1_PATCHES); do \
+		echo "eco1: applying $$patch"; \
+		patch -p1 -d $(ECO1_SRC).new --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch \
+			|| { echo "eco1: $$patch does not apply"; exit 1; }; \
+	done 2>&1 | tee $(ECO1_SRC).new/patches.log
+	extra=$$(cd $(ECO1_SRC).new && ls rtl/*.sv | grep -vxF "$$(printf '%s\n' $(RTL_FILES))" || true); \
+	if [ -n "$$extra" ]; then echo "eco1: the patches add $$extra, which design.json does not list"; exit 1; fi
+	mv $(ECO1_SRC).new $(ECO1_SRC)
+
+$(ECO1_BUILD)/1_synth.odb: $(ECO1_STAMPS)/eco1_synth.sha
+	$(call synthesize,$(ECO1_BUILD),$(ECO1_ORFS),$(ECO1_ORFS_WORK)/results/ihp-sg13g2/monteria_eq/base,$(ECO1_RTL_FILES),FLOW_BUILD=$(ECO1_BUILD))
+
+# Compare the register names with release 1.1's synthesis, since the ECO adds no register
+$(ECO1_BUILD)/registers.checked: $(ECO1_BUILD)/1_synth.odb $(BUILD)/1_synth.odb scripts/check_registers.py
+	python3 scripts/check_registers.py $(BUILD)/1_synth.v $(ECO1_BUILD)/1_synth.v 2>&1 | tee $(ECO1_LOGS)/1_registers.log
+	touch $@
