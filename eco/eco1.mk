@@ -5,21 +5,28 @@ ECO1_SRC := $(ECO1)/src
 ECO1_BUILD := $(ECO1)/flow
 ECO1_STAMPS := $(ECO1_BUILD)/stamps
 ECO1_LOGS := $(ECO1_BUILD)/logs
-ECO1_VIEWS := $(ECO1)/views
 ECO1_PATCHES := $(wildcard eco/rtl.patch eco/test.patch)
 ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 
 ECO1_ORFS_WORK := $(CURDIR)/$(ECO1)/orfs
 ECO1_ORFS := $(call orfs,$(ECO1_ORFS_WORK),$(ECO1_RTL_FILES))
 
+# Flow scripts that the given Tcl files source, and those that they source in turn
+tcl_sources = $(sort $(foreach script,$(filter $(wildcard flow/*.tcl),$(addprefix flow/,$(shell grep -hE '^\s*source\s' $(1) /dev/null | grep -oE '[A-Za-z0-9_]+\.tcl'))),$(script) $(call tcl_sources,$(script))))
+ECO1_FLOW_SCRIPTS := $(call tcl_sources,$(wildcard eco/*.tcl))
+
 # Inputs of each step, hashed into its stamp
 ECO1_SRC_INPUTS := $(shell find rtl tb model -type f ! -name '*.pyc' | sort) $(ECO1_PATCHES)
 ECO1_SYNTH_INPUTS := $(ECO1_RTL_FILES) flow/config.mk
+ECO1_ECO_INPUTS := $(BUILD)/6_final.odb $(ECO1_BUILD)/1_synth.v $(wildcard eco/*.tcl) $(ECO1_FLOW_SCRIPTS) scripts/check_clock_wires.tcl $(SDC)
+ECO1_FINISH_INPUTS := $(ECO1_BUILD)/5_eco.odb flow/setup.tcl flow/post_place.tcl flow/finish.tcl $(SDC)
+ECO1_GDS_INPUTS := $(ECO1_BUILD)/6_final.def flow/image.py
 
-.PHONY: eco1-src eco1-synth
+.PHONY: eco1-src eco1-synth eco1
 
 eco1-src: $(ECO1_SRC)/patches.log
 eco1-synth: $(ECO1_BUILD)/1_synth.odb $(ECO1_BUILD)/registers.checked
+eco1: $(ECO1_BUILD)/6_final.gds
 
 $(ECO1_STAMPS)/%.sha: private STAMPS := $(ECO1_STAMPS)
 
@@ -28,6 +35,15 @@ $(ECO1_STAMPS)/eco1_src.sha: FORCE
 
 $(ECO1_STAMPS)/eco1_synth.sha: $(ECO1_SRC)/patches.log FORCE
 	$(call stamp,$(ECO1_SYNTH_INPUTS))
+
+$(ECO1_STAMPS)/eco1_eco.sha: $(BUILD)/6_final.odb $(ECO1_BUILD)/1_synth.odb $(ECO1_BUILD)/registers.checked FORCE
+	$(call stamp,$(ECO1_ECO_INPUTS))
+
+$(ECO1_STAMPS)/eco1_finish.sha: $(ECO1_BUILD)/5_eco.odb FORCE
+	$(call stamp,$(ECO1_FINISH_INPUTS))
+
+$(ECO1_STAMPS)/eco1_gds.sha: $(ECO1_BUILD)/6_final.odb FORCE
+	$(call stamp,$(ECO1_GDS_INPUTS))
 
 # Copy the sources and apply the patches, exactly or not at all. The synthesis takes the
 # files that design.json lists, so a patch may not add an RTL file.
@@ -51,3 +67,21 @@ $(ECO1_BUILD)/1_synth.odb: $(ECO1_STAMPS)/eco1_synth.sha
 $(ECO1_BUILD)/registers.checked: $(ECO1_BUILD)/1_synth.odb $(BUILD)/1_synth.odb scripts/check_registers.py
 	python3 scripts/check_registers.py $(BUILD)/1_synth.v $(ECO1_BUILD)/1_synth.v 2>&1 | tee $(ECO1_LOGS)/1_registers.log
 	touch $@
+
+# The ECO script starts from release 1.1's final database and writes 5_eco.odb. A database
+# whose clock wires changed is kept as 5_eco.rejected.odb for inspection. The result is
+# touched because a copied database keeps the date of its start.
+$(ECO1_BUILD)/5_eco.odb: $(ECO1_STAMPS)/eco1_eco.sha
+	@mkdir -p $(ECO1_LOGS)
+	rm -f $@ $(ECO1_BUILD)/5_eco.rejected.odb
+	FLOW_BUILD=$(ECO1_BUILD) ECO_START=$(BUILD)/6_final.odb $(OPENROAD) eco/eco1.tcl 2>&1 | tee $(ECO1_LOGS)/5_eco.log
+	@test -s $@ || { echo "eco1: eco/eco1.tcl wrote no $@"; exit 1; }
+	CLOCK_WIRES_BEFORE=$(BUILD)/6_final.odb CLOCK_WIRES_AFTER=$@ $(OPENROAD) scripts/check_clock_wires.tcl 2>&1 \
+		| tee $(ECO1_LOGS)/5_eco_clock_wires.log || { mv $@ $(ECO1_BUILD)/5_eco.rejected.odb; exit 1; }
+	touch $@
+
+$(ECO1_BUILD)/6_final.odb: $(ECO1_STAMPS)/eco1_finish.sha
+	FLOW_BUILD=$(ECO1_BUILD) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO1_LOGS)/6_finish.log
+
+$(ECO1_BUILD)/6_final.gds: $(ECO1_STAMPS)/eco1_gds.sha
+	$(call stream_gds,$(ECO1_BUILD))
