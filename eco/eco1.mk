@@ -5,6 +5,7 @@ ECO1_SRC := $(ECO1)/src
 ECO1_BUILD := $(ECO1)/flow
 ECO1_STAMPS := $(ECO1_BUILD)/stamps
 ECO1_LOGS := $(ECO1_BUILD)/logs
+ECO1_VIEWS := $(ECO1)/views
 ECO1_PATCHES := $(wildcard eco/rtl.patch eco/test.patch)
 ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 
@@ -22,7 +23,7 @@ ECO1_ECO_INPUTS := $(BUILD)/6_final.odb $(ECO1_BUILD)/1_synth.v $(wildcard eco/*
 ECO1_FINISH_INPUTS := $(ECO1_BUILD)/5_eco.odb flow/setup.tcl flow/post_place.tcl flow/finish.tcl $(SDC)
 ECO1_GDS_INPUTS := $(ECO1_BUILD)/6_final.def flow/image.py
 
-.PHONY: eco1-src eco1-synth eco1
+.PHONY: eco1-src eco1-synth eco1 eco1-views eco1-lef
 
 eco1-src: $(ECO1_SRC)/patches.log
 eco1-synth: $(ECO1_BUILD)/1_synth.odb $(ECO1_BUILD)/registers.checked
@@ -85,3 +86,54 @@ $(ECO1_BUILD)/6_final.odb: $(ECO1_STAMPS)/eco1_finish.sha
 
 $(ECO1_BUILD)/6_final.gds: $(ECO1_STAMPS)/eco1_gds.sha
 	$(call stream_gds,$(ECO1_BUILD))
+
+# Views of the ECO, as make views writes release 1.1's
+ECO1_VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS)/monteria_eq_$(corner).spef)
+ECO1_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(ECO1_VIEWS)/monteria_eq_$(corner).lib)
+ECO1_VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(ECO1_VIEWS)/monteria_eq_$(mode).sdc)
+ECO1_MODEL_SDC := $(ECO1_BUILD)/monteria_eq_model.sdc
+
+eco1-views: $(ECO1_VIEWS)/monteria_eq.gds $(ECO1_VIEWS)/monteria_eq.v $(ECO1_VIEW_SDCS) $(ECO1_VIEW_LIBS) $(ECO1_VIEWS)/checked
+
+$(ECO1_VIEWS)/monteria_eq.gds: $(ECO1_BUILD)/6_final.gds
+	@mkdir -p $(ECO1_VIEWS)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
+$(ECO1_VIEWS)/monteria_eq.v $(ECO1_VIEWS)/monteria_eq_pwr.v $(ECO1_VIEWS)/monteria_eq.lef $(ECO1_VIEW_SPEFS) &: $(ECO1_BUILD)/6_final.odb flow/setup.tcl flow/post_place.tcl flow/views.tcl flow/views_spef.tcl
+	@mkdir -p $(ECO1_LOGS)
+	FLOW_BUILD=$(ECO1_BUILD) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO1_LOGS)/views.log
+
+$(ECO1_VIEWS)/monteria_eq_func.sdc $(ECO1_MODEL_SDC) &: $(ECO1_BUILD)/6_final.odb $(SDC) flow/views_setup.tcl flow/views_sdc.tcl
+	@mkdir -p $(ECO1_LOGS)
+	FLOW_BUILD=$(ECO1_BUILD) SIGNOFF_MODE=func $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(ECO1_LOGS)/views_sdc_func.log
+
+$(ECO1_VIEWS)/monteria_eq_shift.sdc: $(ECO1_BUILD)/6_final.odb $(SDC) flow/views_setup.tcl flow/views_sdc.tcl
+	@mkdir -p $(ECO1_LOGS)
+	FLOW_BUILD=$(ECO1_BUILD) SIGNOFF_MODE=shift $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(ECO1_LOGS)/views_sdc_shift.log
+
+$(ECO1_VIEWS)/monteria_eq_%.lib: $(ECO1_VIEWS)/monteria_eq_%.spef $(ECO1_MODEL_SDC) flow/views_setup.tcl flow/views_lib.tcl
+	FLOW_BUILD=$(ECO1_BUILD) VIEWS_CORNER=$* $(OPENROAD) flow/views_lib.tcl 2>&1 | tee $(ECO1_LOGS)/views_lib_$*.log
+
+# The pins are frozen, so the ECO's abstract must equal release 1.1's committed one
+define same_lef
+	@echo "eco1: comparing $(1) with views/monteria_eq.lef"
+	@if cmp -s views/monteria_eq.lef $(1); then \
+		echo "LEF PASS: $(1) equals views/monteria_eq.lef"; \
+	else \
+		diff views/monteria_eq.lef $(1) | head -n 20 || true; \
+		echo "LEF FAIL: $(1) differs from views/monteria_eq.lef in $$(diff views/monteria_eq.lef $(1) | grep -c '^[<>]') lines"; \
+		exit 1; \
+	fi
+endef
+
+$(ECO1_VIEWS)/checked: $(ECO1_VIEWS)/monteria_eq.lef views/monteria_eq.lef $(ECO1_VIEW_LIBS) scripts/check_liberty.tcl
+	$(call same_lef,$(ECO1_VIEWS)/monteria_eq.lef)
+	status=0; for corner in $(VIEW_CORNERS); do \
+		FLOW_BUILD=$(ECO1_BUILD) VIEWS_CORNER=$$corner $(OPENROAD) scripts/check_liberty.tcl 2>&1 | tee $(ECO1_LOGS)/check_liberty_$$corner.log || status=1; \
+	done; exit $$status
+	touch $@
+
+# ECO1_LEF points the comparison at another abstract, such as a case in tests/cases
+ECO1_LEF ?= $(ECO1_VIEWS)/monteria_eq.lef
+eco1-lef: $(ECO1_LEF)
+	$(call same_lef,$(ECO1_LEF))
