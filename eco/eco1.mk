@@ -27,7 +27,7 @@ ECO1_GDS_INPUTS := $(ECO1_BUILD)/6_final.def flow/image.py
 
 eco1-src: $(ECO1_SRC)/patches.log
 eco1-synth: $(ECO1_BUILD)/1_synth.odb $(ECO1_BUILD)/registers.checked
-eco1: $(ECO1_BUILD)/6_final.gds
+eco1: $(ECO1_BUILD)/6_final.gds $(ECO1_BUILD)/reports/eco1_map.png
 
 $(ECO1_STAMPS)/%.sha: private STAMPS := $(ECO1_STAMPS)
 
@@ -69,17 +69,31 @@ $(ECO1_BUILD)/registers.checked: $(ECO1_BUILD)/1_synth.odb $(BUILD)/1_synth.odb 
 	python3 scripts/check_registers.py $(BUILD)/1_synth.v $(ECO1_BUILD)/1_synth.v 2>&1 | tee $(ECO1_LOGS)/1_registers.log
 	touch $@
 
-# The ECO script starts from release 1.1's final database and writes 5_eco.odb. A database
-# whose clock wires changed is kept as 5_eco.rejected.odb for inspection. The result is
-# touched because a copied database keeps the date of its start.
+# The change is mapped and routed at a pinned four threads, since the router's result
+# follows the thread count, so that the run repeats the trial on a copy (run eco1t).
+# Extraction runs in a session of its own, as in the flow's routed ECO, and the cone's
+# timing is then checked and repaired within the cone. A database whose clock wires
+# changed is kept as 5_eco.rejected.odb for inspection.
+ECO1_THREADS := 4
 $(ECO1_BUILD)/5_eco.odb: $(ECO1_STAMPS)/eco1_eco.sha
-	@mkdir -p $(ECO1_LOGS)
-	rm -f $@ $(ECO1_BUILD)/5_eco.rejected.odb
-	FLOW_BUILD=$(ECO1_BUILD) ECO_START=$(BUILD)/6_final.odb $(OPENROAD) eco/eco1.tcl 2>&1 | tee $(ECO1_LOGS)/5_eco.log
-	@test -s $@ || { echo "eco1: eco/eco1.tcl wrote no $@"; exit 1; }
-	CLOCK_WIRES_BEFORE=$(BUILD)/6_final.odb CLOCK_WIRES_AFTER=$@ $(OPENROAD) scripts/check_clock_wires.tcl 2>&1 \
-		| tee $(ECO1_LOGS)/5_eco_clock_wires.log || { mv $@ $(ECO1_BUILD)/5_eco.rejected.odb; exit 1; }
-	touch $@
+	@mkdir -p $(ECO1_LOGS) $(ECO1_BUILD)/reports
+	rm -f $@ $(ECO1_BUILD)/5_eco1.odb $(ECO1_BUILD)/5_eco.rejected.odb
+	FLOW_BUILD=$(ECO1_BUILD) ECO_START=$(BUILD)/6_final.odb ECO_OUT=$(ECO1_BUILD)/5_eco1.odb ECO_CHANGES=$(ECO1_BUILD)/changes.txt \
+		openroad -exit -no_splash -threads $(ECO1_THREADS) eco/eco1.tcl 2>&1 | tee $(ECO1_LOGS)/5_eco1.log
+	EXTRACT_ODB=$(ECO1_BUILD)/5_eco1.odb EXTRACT_SPEF=$(ECO1_BUILD)/eco1 $(OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO1_LOGS)/5_eco1_extract.log
+	FLOW_BUILD=$(ECO1_BUILD) ECO_IN=$(ECO1_BUILD)/5_eco1.odb ECO_SPEF=$(ECO1_BUILD)/eco1 ECO_OUT=$@.new \
+		$(OPENROAD) eco/eco1_repair.tcl 2>&1 | tee $(ECO1_LOGS)/5_eco1_repair.log
+	@test -s $@.new || { echo "eco1: eco/eco1_repair.tcl wrote no $@.new"; exit 1; }
+	CLOCK_WIRES_BEFORE=$(BUILD)/6_final.odb CLOCK_WIRES_AFTER=$@.new $(OPENROAD) scripts/check_clock_wires.tcl 2>&1 \
+		| tee $(ECO1_LOGS)/5_eco_clock_wires.log || { mv $@.new $(ECO1_BUILD)/5_eco.rejected.odb; exit 1; }
+	rm -f $(ECO1_BUILD)/eco1_*.spef
+	mv $@.new $@
+
+# The changed area, with the new cells and the rewired registers marked
+$(ECO1_BUILD)/reports/eco1_map.png: $(ECO1_BUILD)/6_final.odb flow/unit_cells.tcl eco/eco1_map.py
+	UNITS_ODB=$(ECO1_BUILD)/6_final.odb UNITS_TABLE=$(ECO1_BUILD)/6_units.tsv $(OPENROAD) flow/unit_cells.tcl 2>&1 | tee $(ECO1_LOGS)/6_units.log
+	klayout -zz -r eco/eco1_map.py -rd table=$(ECO1_BUILD)/6_units.tsv -rd changes=$(ECO1_BUILD)/changes.txt -rd png=$@ \
+		-rd title="ECO 1 on release 1.1, $(PICTURE_RUN): the register block's area" 2>&1 | tee -a $(ECO1_LOGS)/6_units.log
 
 $(ECO1_BUILD)/6_final.odb: $(ECO1_STAMPS)/eco1_finish.sha
 	FLOW_BUILD=$(ECO1_BUILD) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO1_LOGS)/6_finish.log
@@ -137,3 +151,30 @@ $(ECO1_VIEWS)/checked: $(ECO1_VIEWS)/monteria_eq.lef views/monteria_eq.lef $(ECO
 ECO1_LEF ?= $(ECO1_VIEWS)/monteria_eq.lef
 eco1-lef: $(ECO1_LEF)
 	$(call same_lef,$(ECO1_LEF))
+
+# Own checks on the ECO's database, run by make signoff after the sign-off command
+ECO1_CONFIG ?= signoff/monteria_eq_eco1.toml
+ECO1_OWN := $(ECO1)/own
+ECO1_OWN_CHECKS := eco1-own-clock-tree eco1-own-trunk eco1-own-idle-ratio eco1-own-scan-shift eco1-own-floorplan eco1-own-reset-x
+.PHONY: $(ECO1_OWN_CHECKS)
+
+eco1-own-clock-tree:
+	CLOCK_ODB=$(ECO1_BUILD)/6_final.odb CLOCK_REPORT=$(ECO1_OWN)/clock_tree.rpt CLOCK_SIGNOFF=build/signoff/monteria_eq_eco1/report.json \
+		$(OPENROAD) scripts/clock_tree_report.tcl
+
+eco1-own-trunk:
+	TRUNK_ODB=$(ECO1_BUILD)/6_final.odb TRUNK_REPORT=$(ECO1_OWN)/trunk.rpt $(OPENROAD) scripts/trunk_report.tcl
+
+eco1-own-idle-ratio:
+	BUILD_DIR=$(CURDIR)/$(ECO1)/power scripts/idle_ratio.sh $(ECO1_BUILD)/6_final.v
+
+eco1-own-scan-shift:
+	BUILD_DIR=$(CURDIR)/$(ECO1)/scan JOBS=$(NUM_CORES) scripts/check_scan_shift.sh $(ECO1_BUILD)/6_final.v
+
+# The ECO keeps release 1.1's floorplan, and its final database stands in for the placement
+eco1-own-floorplan:
+	python3 scripts/check_floorplan.py $(BUILD)/2_floorplan.def --placed $(ECO1_BUILD)/6_final.def
+
+# The reset X check takes a patch on rtl/ rather than a folder, and builds in build/xprop/rtl
+eco1-own-reset-x:
+	scripts/check_reset_x.sh eco/rtl.patch

@@ -118,8 +118,26 @@ proc feed_data_input {register_inst net_name} {
     [$register_inst findITerm D] connect [$block findNet ${net_name}_net]
 }
 
-# The global router follows every change from here, so each new cell is placed when made
+# Release 1.1's routed ECO left its clock network dont_touch in the database, and a held
+# register's pins cannot be rewired, so the marks are lifted while mapping and set back
 step "Map the change"
+set untouched_insts {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend untouched_insts $inst
+        $inst setDoNotTouch 0
+    }
+}
+set untouched_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend untouched_nets $net
+        $net setDoNotTouch 0
+    }
+}
+puts "[llength $untouched_insts] dont_touch cells and [llength $untouched_nets] nets lifted while mapping"
+
+# The global router follows every change from here, so each new cell is placed when made
 remove_fillers
 global_route -start_incremental
 set core [$block getCoreArea]
@@ -197,6 +215,12 @@ foreach counter {burst drop} {
     }
 }
 puts "[llength $new_cells] cells added, [llength $rewired] register inputs rewired"
+foreach inst $untouched_insts {
+    $inst setDoNotTouch 1
+}
+foreach net $untouched_nets {
+    $net setDoNotTouch 1
+}
 
 # Check the fanout of every net the change touched
 foreach net [$block getNets] {
@@ -276,10 +300,64 @@ foreach inst $new_cells {
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
+
+# Keep the new cells off held clock wires on Metal2. The router cannot move a held wire,
+# and a clock leaf's Metal2 over a new pin left 8 shorts that 20 iterations did not clear
+# (trial on release 1.1's routed database), so the legalizer sees each such wire, widened
+# by its spacing, as a placement blockage while it places the new cells.
+set x_min 1e12
+set y_min 1e12
+set x_max -1e12
+set y_max -1e12
+foreach name [dict keys $place] {
+    lassign [dict get $place $name] x y
+    set x_min [expr {min($x_min, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_max [expr {max($y_max, $y)}]
+}
+set reach [expr {round(30.0 * $units)}]
+set window [list [expr {$x_min - $reach}] [expr {$y_min - $reach}] [expr {$x_max + $reach}] [expr {$y_max + $reach}]]
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set clearance [expr {[$metal2 getWidth] / 2 + [$metal2 getSpacing]}]
+set held_metal2 [held_layer_shapes Metal2 $window $clearance]
+set blockages {}
+foreach shape $held_metal2 {
+    lassign $shape net_name sig_type x0 y0 x1 y1
+    if {$sig_type eq "CLOCK"} {
+        lappend blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    }
+}
+puts "[llength $held_metal2] held Metal2 segments near the new cells, [llength $blockages] of clock nets blocked for placement"
 detailed_placement
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
 dict for {name status} $old_status {
     [$block findInst $name] setPlacementStatus $status
 }
+
+# A held signal wire over a new pin is freed for the router, and a clock wire there stops the stage
+set pin_freed [dict create]
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        foreach shape $held_metal2 {
+            lassign $shape net_name sig_type x0 y0 x1 y1
+            if {$x1 <= [$pin xMin] || $x0 >= [$pin xMax] || $y1 <= [$pin yMin] || $y0 >= [$pin yMax]} {
+                continue
+            }
+            if {$sig_type eq "CLOCK"} {
+                error "[$inst getName]/[[$iterm getMTerm] getName] lies under the clock net $net_name on Metal2"
+            }
+            dict set pin_freed $net_name 1
+        }
+    }
+}
+puts "[dict size $pin_freed] held signal nets with Metal2 over a new pin freed"
 set moves {}
 foreach inst $new_cells {
     lassign [dict get $place [$inst getName]] x y
@@ -289,7 +367,7 @@ foreach inst $new_cells {
 puts [format "new cells legalized, at most %.1f um from their targets" [tcl::mathfunc::max {*}$moves]]
 
 step "Route the changed nets"
-lassign [route_changes $nets_before $new_cells eco1] changed_nets freed_nets
+lassign [route_changes $nets_before $new_cells eco1 [dict keys $pin_freed]] changed_nets freed_nets
 set out [open $changes_file w]
 puts $out "# cells added by the change"
 foreach inst $new_cells {

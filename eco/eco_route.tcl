@@ -1,11 +1,11 @@
 # Routing of a change on a routed database
 
 # Route the nets whose pins changed, and the signal nets on cells within 2 um of a changed
-# cell, so that the router can move them off its pins. Every other wire is held FIXED, as
+# cell or in also_free, so that the router can move them off its pins. Every other wire is held FIXED, as
 # in the flow's routed ECO, since the router reads a held trunk at its layer's default
 # width. Fails on a router violation, a held net that antenna repair touched, or a clock
 # wire that moved. Returns the changed and the freed nets.
-proc route_changes {nets_before changed_cells tag} {
+proc route_changes {nets_before changed_cells tag {also_free {}}} {
     global report_dir
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -49,7 +49,12 @@ proc route_changes {nets_before changed_cells tag} {
             }
         }
     }
-    puts "[llength $changed_nets] nets changed, [dict size $free] nets beside the changed cells freed"
+    foreach name $also_free {
+        if {[lsearch -exact $changed_nets $name] < 0} {
+            dict set free $name 1
+        }
+    }
+    puts "[llength $changed_nets] nets changed, [dict size $free] nets beside the changed cells or over their pins freed"
 
     # Hold every other wire
     set clock_nets {}
@@ -111,4 +116,43 @@ proc route_changes {nets_before changed_cells tag} {
         error "$tag: the router changed $moved clock nets"
     }
     return [list $changed_nets [dict keys $free]]
+}
+
+# Segments of held wires on one layer that reach into a window, each widened by the
+# clearance: net, signal type and box. The router writes every path as single segments.
+proc held_layer_shapes {layer_name window clearance} {
+    lassign $window x_min y_min x_max y_max
+    set shapes {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set last {}
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                set last {}
+                continue
+            }
+            if {$opcode ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+                continue
+            }
+            set point [lrange [expr {$opcode == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+            set layer [$decoder getLayer]
+            if {[llength $last] && $layer ne "NULL" && [$layer getName] eq $layer_name} {
+                lassign $last x0 y0
+                lassign $point x1 y1
+                set box [list [expr {min($x0, $x1) - $clearance}] [expr {min($y0, $y1) - $clearance}] \
+                    [expr {max($x0, $x1) + $clearance}] [expr {max($y0, $y1) + $clearance}]]
+                if {[lindex $box 2] > $x_min && [lindex $box 0] < $x_max && [lindex $box 3] > $y_min && [lindex $box 1] < $y_max} {
+                    lappend shapes [list [$net getName] [$net getSigType] {*}$box]
+                }
+            }
+            set last $point
+        }
+        $decoder -delete
+    }
+    return $shapes
 }

@@ -26,7 +26,10 @@ built = "build/eco1/views/monteria_eq.lef"
 committed = "views/eco1/monteria_eq_*.lib"
 built = "build/eco1/views/monteria_eq_*.lib"
 
-# frozen figures against the bounds that the ECO's run record derives before the first full run
+# Frozen figures against the bounds that the ECO's run record derives from the change
+# before the first full run: no start cell moved, removed or resized, 70 logic cells with
+# room for ten antenna diodes, and the 133 changed nets with the 237 nets freed beside and
+# over the new cells
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -34,3 +37,23 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 80
+
+[[goal]]
+figure = "nets_rerouted"
+max = 370
+
+# A trellis flip-flop, a start cell outside the register block, moves ten sites (4.8 um)
+# in the ECO's final database
+[[fault]]
+name = "moved_cell"
+build = "openroad -exit -no_splash -threads 1 tests/faults/moved_cell.tcl"
+fails = "frozen:placement"
+needs = ["build/flow/6_final.odb", "build/eco1/flow/6_final.odb"]
