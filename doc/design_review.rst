@@ -168,3 +168,74 @@ that test does not exist yet, the row says so.
      - The synchronizer must prefilter to minimum phase; the interface page
        says so. No change to the block.
      - The model's late-echo error rate, recorded as a known weakness.
+
+ECO 1
+-----
+
+The plan of the first functional ECO on release 1.1 (the ``IRQ_SET``
+register, read-clear counters and the version) was read once more before the
+work started, against the statement of work, the register block's RTL, the
+interface specification and the sign-off command's help. The plan was changed
+for each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan asked what one cycle does when an event, an ``IRQ_STATUS``
+       clear and an ``IRQ_SET`` set meet on one bit. The register block serves
+       one access at a time, so a set and a clear never share a cycle and the
+       bench could not drive the case.
+     - serious
+     - A set and a clear take effect in the order of the accesses. The
+       collision to specify and test is a set in the cycle of an event.
+     - Bench test ``irq_set_counters``: ``IRQ_SET`` of ``DONE`` and of
+       ``ORPHAN`` swept over an ``ORPHAN`` event one ``clk`` cycle at a time,
+       and a set then a clear and a clear then a set.
+   * - E2
+     - Counters that stop at 0xFFFF need 65,535 completed bursts (about 249
+       million cycles at the interval of 3,796), far beyond the bench's time,
+       so the hold logic could not be covered and its mutants would survive.
+     - serious
+     - Read-clear counters: a read returns the count and clears it, and an
+       event in the cycle of the read counts into the next interval.
+     - Bench test ``irq_set_counters``: reads after drops and bursts, the next
+       read, a ``DROP_COUNT`` read swept over a drop and a ``BURST_COUNT``
+       read swept over the last soft beat; mutants over the patched design
+       (ECO run record).
+   * - E3
+     - The frozen table listed displaced fill and decap under ``except``. A
+       name that matches nothing fails the check, the block has no decap
+       cells, and fill is not a changed logic cell. A removed or
+       resized-and-legalized cone cell fails the placement item.
+     - serious
+     - Nothing for fill in ``except``. The ECO adds cells and rewires
+       register inputs, and removes or resizes no cell.
+     - The frozen check of the ECO's sign-off and its fault case
+       ``moved_cell`` (one flip-flop outside the cone moved).
+   * - E4
+     - Routing only the nets whose pins changed contradicts release 1.1's
+       routed ECO, which leaves the signal nets on cells within 2 um of a new
+       cell routable, so a ``nets_rerouted`` bound from the changed nets alone
+       would be exceeded.
+     - serious
+     - The 2 um zone is kept, and the bound is the changed nets plus the nets
+       the script frees, derived before the first full run.
+     - Goal on ``nets_rerouted`` in the ECO's sign-off; the ECO's run record
+       lists the freed nets.
+   * - E5
+     - Restarting the one clean build from an empty folder after any stop,
+       with an ECO script that runs for the first time inside that build, does
+       not fit a six-hour session (about four hours an attempt).
+     - serious
+     - The ECO script and its configuration are developed on a copy of
+       release 1.1's final database until both pass, then the clean build
+       starts.
+     - ECO trial record (run ``eco1t``); the one-commit clean build is still
+       open (README).

@@ -232,6 +232,79 @@ worst static drop was 0.14% (1.63 mV) in run ``rel3``, under the workload of
 the bench in functional mode, against a limit of 3% per rail. Cross each strap
 at least at these five heights, because a sparser feed gives a larger drop.
 
+Registers
+---------
+
+The host reaches the registers over APB in ``pclk``, and every register lies in
+``clk``. Release 1.2 gives this map. The interface specification, section
+Registers, gives the fields, the order of events and the differences from
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Change in release 1.2
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D51_0102
+     - version 0x0102 (0x0100 in release 1.1)
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_0001
+     - none
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x0000_0000
+     - none
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0x0000_0000
+     - none
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x0000_0000
+     - none
+   * - 0x014
+     - ``BURST_COUNT``
+     - RC
+     - 0
+     - cleared by each read (RO in release 1.1)
+   * - 0x018
+     - ``DROP_COUNT``
+     - RC
+     - 0
+     - cleared by each read (RO in release 1.1)
+   * - 0x01C
+     - ``SLOT_VALID``
+     - RO
+     - 0
+     - none
+   * - 0x020
+     - ``IRQ_SET``
+     - WO
+     - none
+     - new; a write of 1 sets that ``IRQ_STATUS`` bit, a read returns 0
+   * - 0x800 to 0x9FC
+     - ``STORE``
+     - RO
+     - none
+     - none
+
+A driver that reads the counters once per reporting interval now gets each
+interval's count directly. Note that a read which ``presetn`` abandons still
+clears its counter. A driver can test ``irq`` and its handler by writing
+``IRQ_SET`` with the bit enabled in ``IRQ_ENABLE``, and must clear the bit
+through ``IRQ_STATUS`` afterwards, as after a real event.
+
 Hand-off views
 --------------
 

@@ -335,3 +335,25 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - 0 (router, KLayout)
      - 1,439,600
      - ``rel3.rst``
+   * - r11
+     - ``b20b56f``, empty build folder
+     - ``make gds``, ``make signoff`` (SIGNOFF PASS, 30; lock not applicable
+       in the clone)
+     - +0.259 (-0.086 before the ECO)
+     - 0
+     - +0.066 (func fast)
+     - 0
+     - 0 (router, KLayout)
+     - 1,439,600
+     - ``eco1.rst``
+   * - eco1t
+     - ECO scripts of ``caf3b9d`` on a copy of r11's final database
+     - functional ECO by hand, sign-off (30 passed; views and record not yet
+       committed)
+     - +0.259
+     - 0
+     - +0.066 (func fast)
+     - not run (incremental)
+     - 0 (router, KLayout)
+     - 1,440,300
+     - ``eco1.rst``
