@@ -262,7 +262,7 @@ def check_utilization(design, sizes, settings, core, checker):
 
 
 def trace_chains(design, checker, settings):
-    """Follow each scan_in pin through buffers and scan flops to a scan_out pin."""
+    """Follow each scan_in pin through buffers, hold delay cells and scan flops to a scan_out pin."""
     driven_by = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
@@ -284,7 +284,7 @@ def trace_chains(design, checker, settings):
                 if pin == "SCD":
                     return "flop", instance
                 master = components.get(instance, {}).get("master", "")
-                if pin == "A" and master.startswith("sg13g2_buf_"):
+                if pin == "A" and master.startswith(("sg13g2_buf_", "sg13g2_dlygate")):
                     queue.append(driven_by.get((instance, "X")))
         return None, None
 
