@@ -357,3 +357,14 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - 0 (router, KLayout)
      - 1,440,300
      - ``eco1.rst``
+   * - r12
+     - ``caf3b9d`` in r11's folder, release 1.1's stages kept
+     - ``make eco1-signoff`` (SIGNOFF PASS, 31; own floorplan check failed
+       on the hold cells, passed after the tracer fix)
+     - +0.259
+     - 0
+     - +0.066 (func fast)
+     - not run (incremental)
+     - 0 (router, KLayout)
+     - 1,440,285
+     - ``eco1.rst``

@@ -139,11 +139,119 @@ cells_moved=0 nets_rerouted=153``. Mutants 28 of 30 and 18 of 20 in control
 logic (survivors 5, 21, 92 and 100, as in release 1.1, none in the register
 block).
 
+Build r11
+---------
+
+A clean clone of ``b20b56f`` with an empty build folder: ``make gds
+NUM_CORES=8`` in 118.8 minutes, then ``make signoff NUM_CORES=8`` in 35.8
+minutes (views 4.8, sign-off and own checks 31.0): ``SIGNOFF PASS monteria_eq:
+30 passed; not applicable: lock, frozen, levels, faults`` with the record
+holding every figure to ``runs/signoff.csv``, and all six own checks passing.
+Setup +0.259 ns and hold +0.066 ns, as ``rel3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (min)
+   * - synthesis, floorplan
+     - 1.9
+   * - placement
+     - 6.1
+   * - clock tree
+     - 19.1
+   * - global route
+     - 10.1
+   * - trunk routing
+     - 12.7
+   * - detailed routing
+     - 34.1
+   * - routed ECO (three rounds)
+     - 32.3
+   * - finish, GDS, pictures
+     - 2.4
+
+Build r12
+---------
+
+``make eco1-signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` at ``caf3b9d`` in the
+folder of ``r11``, with release 1.1's stages kept (their inputs are unchanged).
+The ECO repeated ``eco1t`` exactly: the same placement (43 nets freed over new
+pins, 133 changed, 237 freed), the same change list, 134 router violations in
+iteration 0 and none after iteration 3, and ``ECO 1 repair: the margins hold,
+nothing to repair``. Its views equal the committed ``views/eco1`` (rebuilt 4
+of 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (min)
+   * - copy and patch, synthesis of the patched copy, register-name check
+     - 2.0
+   * - map, place and route (4 threads), extraction, cone check, clock wire
+       check
+     - 22.4
+   * - finish, GDS, picture
+     - 6.1
+   * - views and their checks
+     - 6.0
+   * - whole sign-off run, with the frozen fault
+     - 33.7
+
+Sign-off: ``SIGNOFF PASS monteria_eq-eco1: 31 passed; not applicable: lock,
+levels, record`` (lock not applicable in a clone, record written to
+``runs/signoff.csv``). Frozen figures against the bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - r12
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``cells_removed``
+     - 0
+     - 0
+   * - ``cells_resized``
+     - 0
+     - 0
+   * - ``cells_added``
+     - 80
+     - 70
+   * - ``nets_rerouted``
+     - 370
+     - 153
+
+The frozen fault (a trellis flip-flop moved ten sites) failed
+``frozen:placement`` as it must (faults 1 of 1). Mutants 28 of 30 and 18 of
+20 in control logic, coverage 99.73% of lines and 99.39% of branches, all on
+the patched design. Worst slew and capacitance as release 1.1 (electrical 19
+of 19), IR drop 0.14% (1.63 mV).
+
+Own checks on the ECO's database in ``r12``: clock tree PASS (skew 0.343 ns
+and insertion 1.978 ns at slow, 0.199 and 0.895 ns at fast, residual +0.021
+ns against sign-off's 0.322), trunk PASS (0 segments), idle ratio PASS, scan
+shift PASS, reset PASS, floorplan FAIL. The floorplan check traced 1 chain of
+8, because hold repair put ``sg13g2_dlygate4sd3_1`` cells on the scan paths
+and the tracer followed only buffers; release 1.1 runs the check on the
+placed DEF, which has none. The tracer now passes through those cells, and on
+``r12``'s ``6_final.def`` it finds all 8 chains (1,501 to 1,503 flops and 67)
+and passes; a copy with one hold cell's input cut fails on that chain. The
+whole ``make eco1-signoff`` took 84 minutes.
+
+Release run ``r12r``: ``signoff run signoff/monteria_eq_eco1.toml --release``
+from the working repository on ``r12``'s build, with the lock compared and the
+record read from ``r12``'s rows: ``SIGNOFF PASS monteria_eq-eco1: 33 passed;
+not applicable: levels`` in 35 minutes (``eco1/release_run.txt``).
+
 Timing before and after
 -----------------------
 
 Sign-off's worst slack in each mode and corner, release 1.1 (``r11``, equal
-to ``rel3``) against the ECO (``eco1t``), in ns:
+to ``rel3``) against the ECO (``r12``, equal to ``eco1t``), in ns:
 
 .. list-table::
    :header-rows: 1
@@ -190,8 +298,9 @@ move. TNS is 0 in every mode and corner.
 The changed area
 ----------------
 
-``eco1/eco1_map.png`` shows the register block's area of the ECO's final
-database with the new cells in red and the rewired registers in orange.
+``eco1/eco1_map.png`` (from ``r12``) shows the register block's area of the
+ECO's final database with the new cells in red and the rewired registers in
+orange. The new cells lie within 12.5 um of their targets.
 
 Not done or not checked
 -----------------------
