@@ -251,14 +251,13 @@ $(VIEWS)/checked: $(VIEWS)/monteria_eq.lef $(VIEW_LIBS) $(BUILD)/2_floorplan.odb
 	done; exit $$status
 	touch $@
 
-# Everything to GDS, then the sign-off command and the project's own checks; then the same
-# for the ECO, built after release 1.1 is signed off. A miss does not stop the others.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# Everything to GDS, then the sign-off command and the project's own checks. A miss does
+# not stop the others. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := own-clock-tree own-trunk own-idle-ratio own-scan-shift own-floorplan own-reset-x
 .PHONY: $(OWN_CHECKS)
 signoff: $(BUILD)/6_final.gds views
-	@mkdir -p $(BUILD)/own $(ECO1_OWN)
+	@mkdir -p $(BUILD)/own
 	@start=$$(date +%s); status=0; verdicts=(); \
 	signoff run signoff/monteria_eq.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/monteria_eq 2>&1 | tee $(BUILD)/own/signoff.log || status=1; \
 	verdicts+=("monteria_eq: $$(grep '^SIGNOFF' $(BUILD)/own/signoff.log | tail -n 1 || echo "no verdict, see $(BUILD)/own/signoff.log")"); \
@@ -266,26 +265,8 @@ signoff: $(BUILD)/6_final.gds views
 		if $(MAKE) --no-print-directory $$check > $(BUILD)/own/$$check.log 2>&1; then verdict=PASS; else verdict="FAIL (see $(BUILD)/own/$$check.log)"; status=1; fi; \
 		echo "$$check: $$verdict"; verdicts+=("$$check: $$verdict"); \
 	done; \
-	echo "signoff: release 1.1 in $$(( $$(date +%s) - start )) s"; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	echo; printf '%s\n' "$${verdicts[@]}"; \
 	echo "signoff: $$(( $$(date +%s) - start )) s"; exit $$status
-
-# The ECO alone on a built release 1.1: its build and views, sign-off and own checks
-.PHONY: eco1-signoff
-eco1-signoff:
-	@mkdir -p $(ECO1_OWN)
-	@start=$$(date +%s); status=0; verdicts=(); \
-	if $(MAKE) --no-print-directory -k eco1 eco1-views 2>&1 | tee $(ECO1_OWN)/build.log; then verdict=PASS; else verdict="FAIL (see $(ECO1_OWN)/build.log)"; status=1; fi; \
-	verdicts+=("eco1 build: $$verdict"); \
-	signoff run $(ECO1_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/monteria_eq_eco1 2>&1 | tee $(ECO1_OWN)/signoff.log || status=1; \
-	verdicts+=("monteria_eq_eco1: $$(grep '^SIGNOFF' $(ECO1_OWN)/signoff.log | tail -n 1 || echo "no verdict, see $(ECO1_OWN)/signoff.log")"); \
-	for check in $(ECO1_OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check > $(ECO1_OWN)/$$check.log 2>&1; then verdict=PASS; else verdict="FAIL (see $(ECO1_OWN)/$$check.log)"; status=1; fi; \
-		echo "$$check: $$verdict"; verdicts+=("$$check: $$verdict"); \
-	done; \
-	echo; printf '%s\n' "$${verdicts[@]}"; \
-	echo "eco1-signoff: $$(( $$(date +%s) - start )) s"; exit $$status
 
 own-clock-tree:
 	CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_REPORT=$(BUILD)/own/clock_tree.rpt CLOCK_SIGNOFF=build/signoff/monteria_eq/report.json \
@@ -313,4 +294,3 @@ formal:
 clean-flow:
 	rm -rf $(BUILD)
 
-include eco/eco1.mk

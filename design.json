@@ -50,12 +50,12 @@
       "+test=noise20db",
       "+test=phasecorr",
       "+test=reuse",
-      "+test=regs",
+      "+test=regs,irq_set_counters",
       "+test=stress +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/eq_fit_model.py",
+  "model": "model/eq_block_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist",

@@ -19,6 +19,22 @@ IRQ_BITS = {
     "ORPHAN": 4,
     "REUSE_MISS": 5,
 }
+IRQ_MASK = 0x3F
+
+# Register map
+ID_VALUE = 0x4D510200
+ADDR_ID = 0x000
+ADDR_CTRL = 0x004
+ADDR_STATUS = 0x008
+ADDR_IRQ_STATUS = 0x00C
+ADDR_IRQ_ENABLE = 0x010
+ADDR_BURST_COUNT = 0x014
+ADDR_DROP_COUNT = 0x018
+ADDR_SLOT_VALID = 0x01C
+ADDR_IRQ_SET = 0x020
+ADDR_STORE = 0x800
+STORE_END = 0xA00
+COUNT_MASK = 0xFFFF
 
 
 def s12(value):
@@ -82,6 +98,8 @@ class EqBlock:
         self.store = [0] * STORE_WORDS
         self.slot_valid = [False] * SLOTS
         self.irq_status = 0
+        self.irq_enable = 0
+        self.ctrl = 1
         self.burst_count = 0
         self.drop_count = 0
         self.events = []
@@ -103,7 +121,7 @@ class EqBlock:
         self.irq_status |= 1 << IRQ_BITS[name]
 
     def drop_burst(self):
-        self.drop_count = (self.drop_count + 1) & 0xFFFF
+        self.drop_count = (self.drop_count + 1) & COUNT_MASK
 
     def tap_beat(self, data, last):
         # drop beats up to the next tap_last after an overlong set
@@ -202,7 +220,7 @@ class EqBlock:
         for n, word in enumerate(beats):
             self.soft.append((word, 1 if n == len(beats) - 1 else 0))
         self.raise_event("DONE")
-        self.burst_count = (self.burst_count + 1) & 0xFFFF
+        self.burst_count = (self.burst_count + 1) & COUNT_MASK
 
         self.bursts.append({
             "slot": slot,
@@ -231,6 +249,59 @@ class EqBlock:
 
     def slot_valid_bits(self):
         return sum(1 << s for s in range(SLOTS) if self.slot_valid[s])
+
+    # Host access. The model has no clock, so an access and an event in one
+    # clk cycle are applied as the access, then the event. That order gives
+    # the same result as the block for a counter read, an IRQ_STATUS clear
+    # and an IRQ_SET write.
+    def read(self, address):
+        address &= 0xFFC
+        if address == ADDR_ID:
+            return ID_VALUE, False
+        if address == ADDR_CTRL:
+            return self.ctrl, False
+        if address == ADDR_STATUS:
+            return 0, False
+        if address == ADDR_IRQ_STATUS:
+            return self.irq_status, False
+        if address == ADDR_IRQ_ENABLE:
+            return self.irq_enable, False
+        if address == ADDR_BURST_COUNT:
+            value = self.burst_count
+            self.burst_count = 0
+            return value, False
+        if address == ADDR_DROP_COUNT:
+            value = self.drop_count
+            self.drop_count = 0
+            return value, False
+        if address == ADDR_SLOT_VALID:
+            return self.slot_valid_bits(), False
+        if address == ADDR_IRQ_SET:
+            return 0, False
+        if ADDR_STORE <= address < STORE_END:
+            word = self.store_read((address - ADDR_STORE) // 8)
+            return (word >> 32 if address & 4 else word) & 0xFFFFFFFF, False
+        return 0, True
+
+    # True when the write completes with an error
+    def write(self, address, data):
+        address &= 0xFFC
+        if address == ADDR_CTRL:
+            self.ctrl = data & 1
+            return False
+        if address == ADDR_IRQ_STATUS:
+            self.irq_status &= ~data & IRQ_MASK
+            return False
+        if address == ADDR_IRQ_ENABLE:
+            self.irq_enable = data & IRQ_MASK
+            return False
+        if address == ADDR_IRQ_SET:
+            self.irq_status |= data & IRQ_MASK
+            return False
+        return True
+
+    def irq(self):
+        return (self.irq_status & self.irq_enable) != 0
 
 
 def read_hex(path):

@@ -201,6 +201,124 @@ def test_store_records():
     assert block.slot_valid_bits() == 0b00100
 
 
+def orphan_beat(block):
+    block.sample_beat(0, 1)
+
+
+def test_register_map():
+    block = bm.EqBlock()
+    assert block.read(bm.ADDR_ID) == (0x4D510200, False)
+    assert block.read(bm.ADDR_ID + 3) == (0x4D510200, False)
+    assert block.read(bm.ADDR_CTRL) == (1, False)
+    for address in (bm.ADDR_STATUS, bm.ADDR_IRQ_STATUS, bm.ADDR_IRQ_ENABLE, bm.ADDR_BURST_COUNT,
+                    bm.ADDR_DROP_COUNT, bm.ADDR_SLOT_VALID, bm.ADDR_IRQ_SET):
+        assert block.read(address) == (0, False), hex(address)
+
+    # unlisted addresses and read-only registers
+    for address in (0x024, 0x028, 0x100, 0x7FC, 0xA00, 0xFFC):
+        assert block.read(address) == (0, True), hex(address)
+        assert block.write(address, 0xFFFFFFFF), hex(address)
+    for address in (bm.ADDR_ID, bm.ADDR_STATUS, bm.ADDR_BURST_COUNT, bm.ADDR_DROP_COUNT, bm.ADDR_SLOT_VALID, 0x804):
+        assert block.write(address, 0xFFFFFFFF), hex(address)
+    assert block.irq_status == 0 and block.read(bm.ADDR_ID)[0] == bm.ID_VALUE
+    print("  ID 0x%08x, IRQ_SET reads 0, 0x024 and six other addresses fail" % bm.ID_VALUE)
+
+
+def test_read_clear_counters():
+    block = bm.EqBlock()
+
+    # each read returns one interval and clears it
+    for _ in range(3):
+        orphan_beat(block)
+    assert block.read(bm.ADDR_DROP_COUNT) == (3, False)
+    assert block.read(bm.ADDR_DROP_COUNT) == (0, False)
+    orphan_beat(block)
+    assert block.read(bm.ADDR_DROP_COUNT) == (1, False)
+
+    # an event in the cycle of the read counts into the next interval
+    orphan_beat(block)
+    value, error = block.read(bm.ADDR_DROP_COUNT)
+    orphan_beat(block)
+    assert (value, error) == (1, False) and block.read(bm.ADDR_DROP_COUNT) == (1, False)
+
+    # a failed write and the other counter's read leave the count
+    orphan_beat(block)
+    orphan_beat(block)
+    assert block.write(bm.ADDR_DROP_COUNT, 0)
+    assert block.read(bm.ADDR_BURST_COUNT) == (0, False)
+    assert block.read(bm.ADDR_DROP_COUNT) == (2, False)
+
+    # wrap at the 65,536th event of one interval
+    for _ in range(0xFFFF):
+        orphan_beat(block)
+    assert block.read(bm.ADDR_DROP_COUNT) == (0xFFFF, False)
+    for _ in range(0x10001):
+        orphan_beat(block)
+    assert block.read(bm.ADDR_DROP_COUNT) == (1, False)
+
+    # completed bursts, and a reset
+    sim = gc.simulate(gc.burst(55, slot=1, tsc=0))
+    samples = [(bm.pack_beat(beat), 1 if n == 147 else 0) for n, beat in enumerate(sim["r"])]
+    block.run(good_set(1, 0, taps=sim["h"]), samples)
+    block.run(good_set(1, 0, taps=sim["h"]), samples)
+    orphan_beat(block)
+    assert block.read(bm.ADDR_BURST_COUNT) == (2, False)
+    assert block.read(bm.ADDR_BURST_COUNT) == (0, False)
+    block.run(good_set(2, 0, taps=sim["h"]), samples)
+    block.reset()
+    assert block.read(bm.ADDR_BURST_COUNT) == (0, False) and block.read(bm.ADDR_DROP_COUNT) == (0, False)
+    print("  read-clear intervals, a wrap after 65,536 drops and the reset checked")
+
+
+def test_irq_set():
+    block = bm.EqBlock()
+
+    # each bit on its own, with and without its enable
+    for bit in range(6):
+        block.write(bm.ADDR_IRQ_ENABLE, 1 << bit)
+        assert not block.write(bm.ADDR_IRQ_SET, 1 << bit)
+        assert block.read(bm.ADDR_IRQ_STATUS) == (1 << bit, False) and block.irq()
+        block.write(bm.ADDR_IRQ_ENABLE, bm.IRQ_MASK & ~(1 << bit))
+        assert not block.irq()
+        block.write(bm.ADDR_IRQ_ENABLE, bm.IRQ_MASK)
+        block.write(bm.ADDR_IRQ_STATUS, 1 << bit)
+        assert block.irq_status == 0 and not block.irq()
+
+    # bits 31:6 are ignored, a set adds to the bits already set
+    block.write(bm.ADDR_IRQ_SET, 0xFFFFFFC0)
+    assert block.irq_status == 0
+    block.write(bm.ADDR_IRQ_SET, 0x01)
+    block.write(bm.ADDR_IRQ_SET, 0x22)
+    block.write(bm.ADDR_IRQ_SET, 0)
+    assert block.read(bm.ADDR_IRQ_STATUS)[0] == 0x23 and block.read(bm.ADDR_IRQ_SET) == (0, False)
+
+    # a set and a clear take effect in the order of the accesses
+    block.write(bm.ADDR_IRQ_SET, 0x04)
+    block.write(bm.ADDR_IRQ_STATUS, 0x04)
+    assert block.irq_status == 0x23
+    block.write(bm.ADDR_IRQ_STATUS, 0x3F)
+    block.write(bm.ADDR_IRQ_SET, 0x04)
+    assert block.irq_status == 0x04
+
+    # a set and an event in one cycle, on one bit and on two
+    block.write(bm.ADDR_IRQ_STATUS, 0x3F)
+    block.write(bm.ADDR_IRQ_SET, 1 << bm.IRQ_BITS["ORPHAN"])
+    orphan_beat(block)
+    assert block.irq_status == 1 << bm.IRQ_BITS["ORPHAN"]
+    block.write(bm.ADDR_IRQ_STATUS, 0x3F)
+    block.write(bm.ADDR_IRQ_SET, 1 << bm.IRQ_BITS["DONE"])
+    orphan_beat(block)
+    assert block.irq_status == (1 << bm.IRQ_BITS["DONE"]) | (1 << bm.IRQ_BITS["ORPHAN"])
+
+    # an event beats a clear in its cycle
+    block.write(bm.ADDR_IRQ_STATUS, 0x3F)
+    orphan_beat(block)
+    block.write(bm.ADDR_IRQ_STATUS, 0x3F)
+    orphan_beat(block)
+    assert block.irq_status == 1 << bm.IRQ_BITS["ORPHAN"]
+    print("  IRQ_SET on each bit, bits 31:6 ignored, order against clears and events checked")
+
+
 def test_committed_vectors():
     names = ("nominal", "backtoback", "noise20db", "fullscale", "phasecorr", "reuse",
              "reusemiss", "errors", "pretrain", "lateecho")

@@ -1,4 +1,4 @@
-# Settings shared by release 1.1 and its ECOs
+# Settings of the block: decks, macros, modes, port budgets, allowances and crossings
 
 # The kit's main, front-end, back-end and well decks run in full. Its extra (maximal)
 # rule decks are left out, as a release of a block over 10,000 cells leaves them out:

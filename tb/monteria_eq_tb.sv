@@ -13,9 +13,10 @@ module monteria_eq_tb;
   localparam logic [11:0] ADDR_BURST_COUNT = 12'h014;
   localparam logic [11:0] ADDR_DROP_COUNT = 12'h018;
   localparam logic [11:0] ADDR_SLOT_VALID = 12'h01C;
+  localparam logic [11:0] ADDR_IRQ_SET = 12'h020;
   localparam logic [11:0] ADDR_STORE = 12'h800;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D51_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4D51_0200;
 
   // Interrupt bits
   localparam int DONE = 0;
@@ -70,6 +71,7 @@ module monteria_eq_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LONG = 2;
   localparam int READY_LOW = 3;
+  localparam int READY_COUNT = 4;
 
   // Port signals
   logic clk;
@@ -135,6 +137,7 @@ module monteria_eq_tb;
   );
 
   // Run settings
+  string test_list;
   string test_name;
   int seed;
   real period_ns;
@@ -344,6 +347,14 @@ module monteria_eq_tb;
   int model_last_slot;
   logic [1:0] model_last_mode;
   bit model_last_reuse_hit;
+
+  // Counter reads clear the counter, so every completed read is summed here
+  // and the model's count restarts when the bench checks a counter.
+  int burst_count_read;
+  int drop_count_read;
+  int burst_count_history;
+  int drop_count_history;
+  bit counts_lost;
 
   function automatic void model_reset();
     model_tap_held = 1'b0;
@@ -572,12 +583,18 @@ module monteria_eq_tb;
   // Drive soft_ready
   int ready_mode;
   int ready_hold;
+  int ready_allow;
 
   always @(posedge clk) begin
     case (ready_mode)
       READY_HIGH: soft_ready <= 1'b1;
       READY_LOW: soft_ready <= 1'b0;
       READY_RANDOM: soft_ready <= $urandom_range(99) < 60;
+      READY_COUNT: begin
+        if (rst_n === 1'b1 && soft_valid === 1'b1 && soft_ready === 1'b1 && ready_allow > 0)
+          ready_allow--;
+        soft_ready <= ready_allow > 0;
+      end
       default: begin
         if (ready_hold > 0) begin
           ready_hold--;
@@ -832,6 +849,12 @@ module monteria_eq_tb;
         apb_job_error = apb_pslverr === 1'b1;
       end
 
+      // Sum the counter reads and the IRQ_SET writes
+      if (!apb_job_cut && !apb_job_error)
+        note_access(apb_job_write, apb_job_address, apb_job_wdata, apb_job_rdata);
+      if (apb_job_cut && !apb_job_write && is_counter(apb_job_address))
+        counts_lost = 1'b1;
+
       // Judge the outcome for the register tasks
       if (apb_job_check == CHECK_ERROR && !apb_job_error)
         fail($sformatf("%s of 0x%03h completed without pslverr", pick(apb_job_write, "write", "read"), apb_job_address));
@@ -858,6 +881,29 @@ module monteria_eq_tb;
       end
     end
   end
+
+  function automatic bit is_counter(input logic [11:0] address);
+    return address[11:2] == ADDR_BURST_COUNT[11:2] || address[11:2] == ADDR_DROP_COUNT[11:2];
+  endfunction
+
+  function automatic void note_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                      input logic [31:0] rdata);
+    if (write && address[11:2] == ADDR_IRQ_SET[11:2])
+      model_irq |= wdata[5:0];
+    if (!write && address[11:2] == ADDR_BURST_COUNT[11:2]) begin
+      burst_count_read += int'(rdata[15:0]);
+      burst_count_history += int'(rdata[15:0]);
+    end
+    if (!write && address[11:2] == ADDR_DROP_COUNT[11:2]) begin
+      drop_count_read += int'(rdata[15:0]);
+      drop_count_history += int'(rdata[15:0]);
+    end
+  endfunction
+
+  // What a counter read should return, from the events and the earlier reads
+  function automatic logic [31:0] count_left(input int events, input int taken);
+    return {16'd0, 16'(events - taken)};
+  endfunction
 
   task automatic apb_post(input bit write, input logic [11:0] address, input logic [31:0] wdata, input bit start_now,
                           input int check, input logic [31:0] expected, input logic [31:0] mask, input string name);
@@ -920,8 +966,19 @@ module monteria_eq_tb;
     irq_history |= data;
     if ((data[5:0] & ~model_irq_free) !== (model_irq & ~model_irq_free) || data[31:6] !== 26'd0)
       fail($sformatf("%s: IRQ_STATUS 0x%02h, expected 0x%02h", where, data, model_irq));
-    reg_check(ADDR_BURST_COUNT, model_burst_count, 32'hFFFF_FFFF, {where, ": BURST_COUNT"});
-    reg_check(ADDR_DROP_COUNT, model_drop_count, 32'hFFFF_FFFF, {where, ": DROP_COUNT"});
+    if (counts_lost) begin
+      note($sformatf("%s: counters not compared, a read cut by presetn took an unknown count", where));
+      reg_read(ADDR_BURST_COUNT, data);
+      reg_read(ADDR_DROP_COUNT, data);
+    end else begin
+      reg_check(ADDR_BURST_COUNT, count_left(model_burst_count, burst_count_read), 32'hFFFF_FFFF, {where, ": BURST_COUNT"});
+      reg_check(ADDR_DROP_COUNT, count_left(model_drop_count, drop_count_read), 32'hFFFF_FFFF, {where, ": DROP_COUNT"});
+    end
+    model_burst_count = 0;
+    model_drop_count = 0;
+    burst_count_read = 0;
+    drop_count_read = 0;
+    counts_lost = 1'b0;
     reg_check(ADDR_SLOT_VALID, model_slot_valid, 32'hFFFF_FFFF, {where, ": SLOT_VALID"});
     reg_write(ADDR_IRQ_STATUS, {26'd0, IRQ_ALL});
     reg_check(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {where, ": IRQ_STATUS after clearing"});
@@ -930,7 +987,8 @@ module monteria_eq_tb;
   endtask
 
   // Compare the end of a case played from reset with its register and
-  // store files. IRQ_STATUS is compared with every bit seen since reset.
+  // store files. IRQ_STATUS is compared with every bit seen since reset, and
+  // each counter with its total less the counts that earlier reads took.
   logic [31:0] irq_history;
 
   task automatic do_check_case_end(input string where);
@@ -940,8 +998,8 @@ module monteria_eq_tb;
     reg_read(ADDR_IRQ_STATUS, data);
     if ((data | irq_history) !== case_regs[0])
       fail($sformatf("%s: IRQ_STATUS bits seen 0x%02h, expected 0x%02h", where, data | irq_history, case_regs[0]));
-    reg_check(ADDR_BURST_COUNT, case_regs[1], 32'hFFFF_FFFF, {where, ": BURST_COUNT"});
-    reg_check(ADDR_DROP_COUNT, case_regs[2], 32'hFFFF_FFFF, {where, ": DROP_COUNT"});
+    reg_check(ADDR_BURST_COUNT, count_left(case_regs[1], burst_count_history), 32'hFFFF_FFFF, {where, ": BURST_COUNT"});
+    reg_check(ADDR_DROP_COUNT, count_left(case_regs[2], drop_count_history), 32'hFFFF_FFFF, {where, ": DROP_COUNT"});
     reg_check(ADDR_SLOT_VALID, case_regs[3], 32'hFFFF_FFFF, {where, ": SLOT_VALID"});
     differ = 0;
     for (int index = 0; index < 64; index++) begin
@@ -1071,6 +1129,11 @@ module monteria_eq_tb;
   task automatic assert_core_reset();
     rst_n = 1'b0;
     irq_history = 32'd0;
+    burst_count_read = 0;
+    drop_count_read = 0;
+    burst_count_history = 0;
+    drop_count_history = 0;
+    counts_lost = 1'b0;
     stream_abort = 1'b1;
     flush_expected();
     model_reset();
@@ -2001,7 +2064,7 @@ module monteria_eq_tb;
     check_reset_values(1'b1, "after reset");
     for (int offset = 1; offset < 4; offset++)
       reg_check(ADDR_ID + 12'(offset), ID_VALUE, 32'hFFFF_FFFF, "ID with address bits 1:0 set");
-    bad_addresses[0] = 12'h020;
+    bad_addresses[0] = 12'h028;
     bad_addresses[1] = 12'h024;
     bad_addresses[2] = 12'h100;
     bad_addresses[3] = 12'h7FC;
@@ -2026,6 +2089,16 @@ module monteria_eq_tb;
     for (int index = 0; index < 9; index++)
       reg_expect_error(1'b1, read_only[index]);
     check_reset_values(1'b1, "after rejected accesses");
+
+    // IRQ_SET reads 0 and sets the status bits
+    for (int offset = 0; offset < 4; offset++)
+      reg_check(ADDR_IRQ_SET + 12'(offset), 32'h0, 32'hFFFF_FFFF, "IRQ_SET");
+    reg_write(ADDR_IRQ_SET, 32'hFFFF_FFFF);
+    reg_check(ADDR_IRQ_STATUS, {26'd0, IRQ_ALL}, 32'hFFFF_FFFF, "IRQ_STATUS after writing ones to IRQ_SET");
+    reg_check(ADDR_IRQ_SET, 32'h0, 32'hFFFF_FFFF, "IRQ_SET with every status bit set");
+    reg_write(ADDR_IRQ_STATUS, {26'd0, IRQ_ALL});
+    model_irq = 6'd0;
+    check_reset_values(1'b1, "after IRQ_SET");
     note("reset values and address decoding checked");
 
     // Read-write bits
@@ -2149,7 +2222,9 @@ module monteria_eq_tb;
         fail($sformatf("slot 1 word %0d read 0x%016h during its fit, neither 0 nor 0x%016h", waited, word, record_words[waited]));
     end
     reg_check(ADDR_SLOT_VALID, 32'h3, 32'hFFFF_FFFF, "SLOT_VALID after burst 1");
-    reg_check(ADDR_BURST_COUNT, 32'd2, 32'hFFFF_FFFF, "BURST_COUNT after burst 1");
+
+    // The read after burst 0 cleared the count
+    reg_check(ADDR_BURST_COUNT, 32'd1, 32'hFFFF_FFFF, "BURST_COUNT after burst 1");
     reg_check(ADDR_DROP_COUNT, 32'd0, 32'hFFFF_FFFF, "DROP_COUNT after burst 1");
 
     // rst_n clears every slot
@@ -2164,10 +2239,469 @@ module monteria_eq_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test: read-clear counters, IRQ_SET and ID
+  // ------------------------------------------------------------------
+
+  // Sample beats with smp_last and no tap set held are orphan bursts of one
+  // beat each, dropped at once with ORPHAN. The sample sender must be idle.
+  task automatic send_orphans(input int count);
+    if (count <= 0)
+      return;
+    #(DRIVE_DELAY_NS);
+    smp_data = 48'd0;
+    smp_last = 1'b1;
+    smp_valid = 1'b1;
+    for (int sent = 0; sent < count;) begin
+      @(posedge clk);
+      if (smp_ready === 1'b1)
+        sent++;
+    end
+    #(DRIVE_DELAY_NS);
+    smp_valid = 1'b0;
+    smp_last = 1'b0;
+    model_drop_count += count;
+    model_irq[ORPHAN] = 1'b1;
+  endtask
+
+  // Wait for a pclk edge at the clk phase of the first step, so that every
+  // step of a sweep sees the same clock crossing
+  real sweep_phase;
+  int sweep_steps;
+  int drop_read_crossing;
+
+  task automatic align_sweep();
+    real phase;
+    real offset;
+    for (int edges = 0; edges < 64; edges++) begin
+      @(posedge pclk);
+      phase = $realtime - period_ns * $floor($realtime / period_ns);
+      if (sweep_phase < 0.0)
+        sweep_phase = phase;
+      offset = phase - sweep_phase;
+      if (offset > period_ns / 2.0)
+        offset -= period_ns;
+      if (offset < -period_ns / 2.0)
+        offset += period_ns;
+      if (offset < 0.01 && offset > -0.01)
+        break;
+    end
+    #(0.5);
+  endtask
+
+  task automatic clear_irq_status();
+    reg_write(ADDR_IRQ_STATUS, {26'd0, IRQ_ALL});
+    model_irq = 6'd0;
+    model_irq_free = 6'd0;
+  endtask
+
+  // IRQ_SET on each bit, the irq pin, bits 31:6 and the order of accesses
+  task automatic check_irq_set();
+    logic [31:0] data;
+    bit error;
+    bit cut;
+    for (int index = 0; index < 6; index++) begin
+      reg_write(ADDR_IRQ_ENABLE, 32'(1 << index));
+      reg_write(ADDR_IRQ_SET, 32'(1 << index));
+      reg_check(ADDR_IRQ_STATUS, 32'(1 << index), 32'hFFFF_FFFF, $sformatf("IRQ_STATUS after IRQ_SET bit %0d", index));
+      wait_pclk(8);
+      if (irq !== 1'b1)
+        fail($sformatf("irq %b after IRQ_SET of enabled bit %0d", irq, index));
+      reg_write(ADDR_IRQ_ENABLE, 32'(~(1 << index) & 6'h3F));
+      wait_pclk(8);
+      if (irq !== 1'b0)
+        fail($sformatf("irq %b with bit %0d set and every other bit enabled", irq, index));
+      reg_write(ADDR_IRQ_ENABLE, 32'(1 << index));
+      reg_write(ADDR_IRQ_STATUS, 32'(1 << index));
+      reg_check(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf("IRQ_STATUS after clearing bit %0d", index));
+      wait_pclk(8);
+      if (irq !== 1'b0)
+        fail($sformatf("irq %b after bit %0d was cleared", irq, index));
+    end
+    model_irq = 6'd0;
+
+    // Bits 31:6 are ignored and a set adds to the bits already set
+    reg_write(ADDR_IRQ_ENABLE, {26'd0, IRQ_ALL});
+    reg_write(ADDR_IRQ_SET, 32'hFFFF_FFC0);
+    reg_check(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after IRQ_SET of bits 31:6");
+    wait_pclk(8);
+    if (irq !== 1'b0)
+      fail("irq high after IRQ_SET of bits 31:6");
+    reg_write(ADDR_IRQ_SET, 32'h0000_0001);
+    reg_write(ADDR_IRQ_SET + 12'h003, 32'h8000_0022);
+    reg_write(ADDR_IRQ_SET, 32'h0);
+    reg_check(ADDR_IRQ_STATUS, 32'h23, 32'hFFFF_FFFF, "IRQ_STATUS after three IRQ_SET writes");
+
+    // A read of IRQ_SET sets nothing, whatever apb_pwdata shows
+    apb_transfer(1'b0, ADDR_IRQ_SET, 32'hFFFF_FFFF, 1'b0, data, error, cut);
+    if (error || cut || data !== 32'h0)
+      fail($sformatf("read of IRQ_SET with apb_pwdata all ones: 0x%08h, pslverr %b", data, error));
+    reg_check(ADDR_IRQ_STATUS, 32'h23, 32'hFFFF_FFFF, "IRQ_STATUS after a read of IRQ_SET");
+    reg_check(ADDR_IRQ_ENABLE, {26'd0, IRQ_ALL}, 32'hFFFF_FFFF, "IRQ_ENABLE after IRQ_SET writes");
+    reg_check(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after IRQ_SET writes");
+    check_irq_pin("IRQ_SET 0x23");
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    clear_irq_status();
+
+    // A set and a clear take effect in the order of the accesses
+    for (int round = 0; round < 4; round++) begin
+      reg_write(ADDR_IRQ_SET, 32'h08);
+      reg_write(ADDR_IRQ_STATUS, 32'h08);
+      reg_check(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after a set, then a clear");
+      reg_write(ADDR_IRQ_STATUS, 32'h08);
+      reg_write(ADDR_IRQ_SET, 32'h08);
+      reg_check(ADDR_IRQ_STATUS, 32'h08, 32'hFFFF_FFFF, "IRQ_STATUS after a clear, then a set");
+      clear_irq_status();
+    end
+
+    // Unlisted addresses next to IRQ_SET still fail and change nothing
+    reg_write(ADDR_IRQ_SET, 32'h04);
+    for (int index = 0; index < 4; index++) begin
+      for (int write = 0; write < 2; write++) begin
+        apb_transfer(write[0], 12'h024 + 12'(8 * index * index), 32'hFFFF_FFFF, 1'b0, data, error, cut);
+        if (!error || cut || data !== 32'h0)
+          fail($sformatf("%s of 0x%03h: pslverr %b, prdata 0x%08h", pick(write[0], "write", "read"),
+                         12'h024 + 12'(8 * index * index), error, data));
+      end
+    end
+    reg_check(ADDR_IRQ_STATUS, 32'h04, 32'hFFFF_FFFF, "IRQ_STATUS after writes to unlisted addresses");
+    clear_irq_status();
+    note("IRQ_SET on each bit, bits 31:6, order against clears and the unlisted addresses checked");
+  endtask
+
+  // Counts by interval, and every other access leaves both counts
+  task automatic check_counter_intervals();
+    logic [31:0] data;
+    bit error;
+    bit cut;
+    send_orphans(5);
+    wait_clk(8);
+    reg_check(ADDR_DROP_COUNT, 32'd5, 32'hFFFF_FFFF, "DROP_COUNT after five drops");
+    reg_check(ADDR_DROP_COUNT, 32'd0, 32'hFFFF_FFFF, "DROP_COUNT read again");
+    send_orphans(2);
+    wait_clk(8);
+    reg_check(ADDR_DROP_COUNT, 32'd2, 32'hFFFF_FFFF, "DROP_COUNT after two more drops");
+
+    // One burst and three drops, then every other address
+    load_case("nominal");
+    play_tap_set(0);
+    play_burst(0, "nominal burst 0");
+    wait_drained("nominal burst 0", 20000);
+    wait_idle("nominal burst 0");
+    send_orphans(3);
+    wait_clk(8);
+    for (int index = 0; index < 9; index++) begin
+      if (index != 5 && index != 6)
+        reg_read(12'(4 * index), data);
+    end
+    for (int index = 0; index < 128; index++)
+      reg_read(ADDR_STORE + 12'(4 * index), data);
+    apb_transfer(1'b0, 12'h024, 32'd0, 1'b0, data, error, cut);
+    reg_expect_error(1'b1, ADDR_BURST_COUNT);
+    reg_expect_error(1'b1, ADDR_DROP_COUNT);
+    reg_check(ADDR_DROP_COUNT, 32'd3, 32'hFFFF_FFFF, "DROP_COUNT after reads of every other address");
+    reg_check(ADDR_BURST_COUNT, 32'd1, 32'hFFFF_FFFF, "BURST_COUNT after reads of every other address");
+    reg_check(ADDR_BURST_COUNT, 32'd0, 32'hFFFF_FFFF, "BURST_COUNT read again");
+    reg_check(ADDR_DROP_COUNT, 32'd0, 32'hFFFF_FFFF, "DROP_COUNT read again");
+    check_model_registers("counter intervals");
+    note("counter intervals checked, with reads of every other address between");
+  endtask
+
+  // A DROP_COUNT read swept over one drop, one clk cycle later at each
+  // step. No step may lose the drop or count it twice, and the sweep must
+  // pass from drops before the read to drops after it.
+  task automatic sweep_drop_read();
+    logic [31:0] first;
+    logic [31:0] second;
+    bit error;
+    bit cut;
+    int earlier;
+    int crossing;
+    earlier = 0;
+    crossing = -1;
+    for (int step = 0; step < sweep_steps; step++) begin
+      align_sweep();
+      fork
+        apb_transfer(1'b0, ADDR_DROP_COUNT, 32'd0, 1'b0, first, error, cut);
+        begin
+          repeat (step) @(posedge clk);
+          send_orphans(1);
+        end
+      join
+      wait_clk(8);
+      reg_read(ADDR_DROP_COUNT, second);
+      if (error || cut || first > 1 || first + second != 1)
+        fail($sformatf("drop %0d clk cycles into a DROP_COUNT read: reads %0d, then %0d", step, first, second));
+      if (first == 1 && crossing >= 0)
+        fail($sformatf("drop at step %0d counted before the read, after a drop at step %0d was not", step, crossing));
+      if (first == 0 && crossing < 0)
+        crossing = step;
+      if (first == 1)
+        earlier++;
+    end
+    if (earlier == 0 || crossing < 0)
+      fail($sformatf("the DROP_COUNT sweep did not cross the read (%0d of %0d drops before it)", earlier, sweep_steps));
+    drop_read_crossing = crossing;
+    note($sformatf("DROP_COUNT read swept over a drop: %0d steps, the drop counts into the next interval from step %0d",
+                   sweep_steps, crossing));
+  endtask
+
+  // A clear, an IRQ_SET of another bit and an IRQ_SET of the same bit, each
+  // swept over the ORPHAN event as the read above
+  task automatic sweep_irq_writes();
+    string names [0:2];
+    logic [31:0] wdata [0:2];
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit error;
+    bit cut;
+    int crossing;
+    names[0] = "clear of ORPHAN";
+    names[1] = "IRQ_SET of DONE";
+    names[2] = "IRQ_SET of ORPHAN";
+    wdata[0] = 32'(1 << ORPHAN);
+    wdata[1] = 32'(1 << DONE);
+    wdata[2] = 32'(1 << ORPHAN);
+    for (int kind = 0; kind < 3; kind++) begin
+      crossing = -1;
+      address = kind == 0 ? ADDR_IRQ_STATUS : ADDR_IRQ_SET;
+      for (int step = 0; step < sweep_steps; step++) begin
+        clear_irq_status();
+        align_sweep();
+        fork
+          apb_transfer(1'b1, address, wdata[kind], 1'b0, data, error, cut);
+          begin
+            repeat (step) @(posedge clk);
+            send_orphans(1);
+          end
+        join
+        wait_clk(8);
+        reg_read(ADDR_IRQ_STATUS, data);
+        if (error || cut)
+          fail($sformatf("%s at step %0d: pslverr %b, cut %b", names[kind], step, error, cut));
+        if (kind == 0) begin
+          if (data !== 32'h0 && data !== 32'(1 << ORPHAN))
+            fail($sformatf("%s with an ORPHAN event at step %0d: IRQ_STATUS 0x%02h", names[kind], step, data));
+          if (data === 32'h0 && crossing >= 0)
+            fail($sformatf("%s removed an ORPHAN event at step %0d, after it kept one at step %0d", names[kind], step,
+                           crossing));
+          if (data !== 32'h0 && crossing < 0)
+            crossing = step;
+        end else begin
+          expected = wdata[kind] | 32'(1 << ORPHAN);
+          if (data !== expected)
+            fail($sformatf("%s with an ORPHAN event at step %0d: IRQ_STATUS 0x%02h, expected 0x%02h", names[kind], step,
+                           data, expected));
+        end
+      end
+      if (kind == 0 && crossing <= 0)
+        fail($sformatf("the clear sweep did not cross the write (first kept event at step %0d)", crossing));
+
+      // An orphan burst sets ORPHAN and counts in DROP_COUNT in one clk
+      // cycle, and a read and a write reach the registers equally late, so
+      // the clear and the DROP_COUNT read cross the event at the same step.
+      // A clear that beats the event in its cycle, or a read that takes the
+      // event of its own cycle, moves one of the two by a step.
+      if (kind == 0 && crossing != drop_read_crossing)
+        fail($sformatf("the event stays after a clear from step %0d, but counts after a DROP_COUNT read from step %0d",
+                       crossing, drop_read_crossing));
+      if (kind == 0)
+        note($sformatf("%s swept over the event: the event stays from step %0d of %0d", names[kind], crossing, sweep_steps));
+      else
+        note($sformatf("%s swept over the event: both bits set at every one of %0d steps", names[kind], sweep_steps));
+    end
+    clear_irq_status();
+    reg_check(ADDR_DROP_COUNT, 32'(3 * sweep_steps), 32'hFFFF_FFFF, "DROP_COUNT after the status sweeps");
+  endtask
+
+  // A BURST_COUNT read swept over the last soft beat of a burst, which
+  // soft_ready holds back until the step's cycle
+  task automatic sweep_burst_read();
+    logic [31:0] first;
+    logic [31:0] second;
+    bit error;
+    bit cut;
+    int first_seq;
+    int seq;
+    int waited;
+    int earlier;
+    int crossing;
+    load_case("nominal");
+    ready_allow = 0;
+    ready_mode = READY_COUNT;
+    first_seq = next_seq;
+    senders_active++;
+    fork
+      begin
+        for (int point = 0; point < sweep_steps; point++) begin
+          play_tap_set(point % 3);
+          play_burst(point % 3, $sformatf("nominal burst %0d at step %0d", point % 3, point));
+        end
+        senders_active--;
+      end
+    join_none
+    earlier = 0;
+    crossing = -1;
+    for (int step = 0; step < sweep_steps; step++) begin
+      seq = (first_seq + step) % MAX_RECORDS;
+
+      // Let every beat but the last out
+      ready_allow = SOFT_BEATS - 1;
+      waited = 0;
+      while (!(next_seq > first_seq + step && record_received[seq] == SOFT_BEATS - 1 && soft_valid === 1'b1) &&
+             waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 20000) begin
+        fail($sformatf("burst at step %0d never reached its last soft beat", step));
+        break;
+      end
+
+      align_sweep();
+      fork
+        apb_transfer(1'b0, ADDR_BURST_COUNT, 32'd0, 1'b0, first, error, cut);
+        begin
+          repeat (step) @(posedge clk);
+          #(DRIVE_DELAY_NS);
+          ready_allow = 1;
+        end
+      join
+      while (!record_done[seq] && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_clk(8);
+      reg_read(ADDR_BURST_COUNT, second);
+      if (error || cut || first > 1 || first + second != 1)
+        fail($sformatf("last soft beat %0d clk cycles into a BURST_COUNT read: reads %0d, then %0d", step, first, second));
+      if (first == 1 && crossing >= 0)
+        fail($sformatf("burst at step %0d counted before the read, after the burst at step %0d was not", step, crossing));
+      if (first == 0 && crossing < 0)
+        crossing = step;
+      if (first == 1)
+        earlier++;
+    end
+    ready_mode = READY_HIGH;
+    while (senders_active > 0)
+      @(posedge clk);
+    wait_drained("BURST_COUNT sweep", 20000);
+    if (earlier == 0 || crossing < 0)
+      fail($sformatf("the BURST_COUNT sweep did not cross the read (%0d of %0d bursts before it)", earlier, sweep_steps));
+    note($sformatf("BURST_COUNT read swept over a last soft beat: %0d steps, the burst counts into the next interval from step %0d",
+                   sweep_steps, crossing));
+  endtask
+
+  // A DROP_COUNT read cut by presetn: until the request reaches the core
+  // the count stays, after that the read is carried out and the count is lost
+  task automatic sweep_presetn_read();
+    logic [31:0] data;
+    logic [31:0] after;
+    bit error;
+    bit cut;
+    bit carried;
+    int steps;
+    int cuts;
+    int first_carried;
+    steps = 2 * (apb_latency + 2);
+    cuts = 0;
+    first_carried = -1;
+    for (int step = 0; step < steps; step++) begin
+      send_orphans(2);
+      wait_clk(8);
+      wait_pclk(4);
+      fork
+        apb_transfer(1'b0, ADDR_DROP_COUNT, 32'd0, 1'b0, data, error, cut);
+        begin
+          @(apb_setup);
+          #(step * PCLK_PERIOD_NS / 2.0 + 0.3);
+          assert_apb_reset();
+          #(apb_reset_ns);
+          presetn = 1'b1;
+        end
+      join
+      wait_pclk(2);
+      reg_read(ADDR_DROP_COUNT, after);
+      if (cut) begin
+        cuts++;
+        carried = after === 32'd0;
+        if (after !== 32'd0 && after !== 32'd2)
+          fail($sformatf("DROP_COUNT read cut at step %0d: the next read gives %0d, neither 2 nor 0", step, after));
+      end else begin
+        carried = 1'b1;
+        if (error || data !== 32'd2 || after !== 32'd0)
+          fail($sformatf("DROP_COUNT read past presetn at step %0d: %0d (pslverr %b), then %0d", step, data, error, after));
+      end
+      if (!carried && first_carried >= 0)
+        fail($sformatf("DROP_COUNT read cut at step %0d was not carried out, the cut at step %0d was", step, first_carried));
+      if (carried && first_carried < 0)
+        first_carried = step;
+    end
+    if (first_carried <= 0)
+      fail($sformatf("presetn sweep: the first carried read is at step %0d", first_carried));
+    note($sformatf("presetn across a DROP_COUNT read: %0d of %0d steps cut, reads carried out from step %0d", cuts, steps,
+                   first_carried));
+  endtask
+
+  task automatic test_irq_set_counters();
+    logic [31:0] data;
+    watchdog_ns = $realtime + 4.0e6;
+    reset_all();
+
+    // ID, and the length of one read for the sweeps
+    reg_check(ADDR_ID, 32'h4D51_0200, 32'hFFFF_FFFF, "ID");
+    reg_expect_error(1'b1, ADDR_ID);
+    reg_check(ADDR_ID + 12'h002, 32'h4D51_0200, 32'hFFFF_FFFF, "ID after a write");
+    sweep_steps = $rtoi((apb_latency + 3) * PCLK_PERIOD_NS / period_ns) + 2;
+    sweep_phase = -1.0;
+    note($sformatf("ID checked; a read takes %0d pclk cycles, sweeps take %0d steps", apb_latency + 1, sweep_steps));
+
+    check_irq_set();
+    check_counter_intervals();
+    sweep_drop_read();
+    sweep_irq_writes();
+    sweep_burst_read();
+
+    // Wrap at the 65,536th drop of one interval
+    send_orphans(65535);
+    wait_clk(8);
+    reg_check(ADDR_DROP_COUNT, 32'hFFFF, 32'hFFFF_FFFF, "DROP_COUNT after 65,535 drops");
+    send_orphans(65537);
+    wait_clk(8);
+    reg_check(ADDR_DROP_COUNT, 32'h1, 32'hFFFF_FFFF, "DROP_COUNT after 65,537 drops");
+    wait_idle("after the sweeps");
+    check_model_registers("after the sweeps");
+    note("DROP_COUNT wraps at the 65,536th drop");
+
+    sweep_presetn_read();
+
+    // rst_n clears both counters and IRQ_SET's bits
+    reset_all();
+    load_case("nominal");
+    play_tap_set(0);
+    play_burst(0, "nominal burst 0 before rst_n");
+    wait_drained("nominal burst 0 before rst_n", 20000);
+    wait_idle("before rst_n");
+    send_orphans(3);
+    reg_write(ADDR_IRQ_SET, {26'd0, IRQ_ALL});
+    wait_clk(8);
+    #(0.3);
+    assert_core_reset();
+    #(core_reset_ns);
+    stream_abort = 1'b0;
+    release_core_reset();
+    wait_pclk(8);
+    check_reset_values(1'b1, "after rst_n");
+    reg_check(ADDR_IRQ_SET, 32'h0, 32'hFFFF_FFFF, "IRQ_SET after rst_n");
+    note("rst_n cleared both counters and the bits that IRQ_SET set");
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
   initial begin
+    int first;
     rst_n = 1'b1;
     presetn = 1'b1;
     smp_valid = 1'b0;
@@ -2202,11 +2736,17 @@ module monteria_eq_tb;
     soft_ready = 1'b1;
     ready_mode = READY_HIGH;
     ready_hold = 0;
+    ready_allow = 0;
     apb_cut = 1'b0;
     apb_latency = 0;
     random_apb_run = 1'b0;
     random_apb_active = 0;
     irq_history = 32'd0;
+    burst_count_read = 0;
+    drop_count_read = 0;
+    burst_count_history = 0;
+    drop_count_history = 0;
+    counts_lost = 1'b0;
     for (int slot = 0; slot < 5; slot++)
       slot_snapshot_valid[slot] = 1'b0;
     model_reset();
@@ -2233,16 +2773,39 @@ module monteria_eq_tb;
     reset_value[0] = ID_VALUE;
     reset_value[1] = 32'h1;
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
     #(0.1);
     core_reset_ns = 12.0 * period_ns > 4.0 * PCLK_PERIOD_NS ? 12.0 * period_ns : 4.0 * PCLK_PERIOD_NS;
     apb_reset_ns = 4.0 * PCLK_PERIOD_NS;
-    note($sformatf("test %s, seed %0d, clk %0.2f ns, pclk %0.2f ns", test_name, seed, period_ns, PCLK_PERIOD_NS));
+    note($sformatf("test %s, seed %0d, clk %0.2f ns, pclk %0.2f ns", test_list, seed, period_ns, PCLK_PERIOD_NS));
 
+    // Run the tests that +test lists, separated by commas, in turn
+    first = 0;
+    for (int index = 0; index <= test_list.len(); index++) begin
+      if (index == test_list.len() || test_list[index] == ",") begin
+        test_name = test_list.substr(first, index - 1);
+        run_test();
+        first = index + 1;
+      end
+    end
+
+    wait_clk(50);
+    if (expect_beats.size() != 0)
+      fail($sformatf("%0d soft beats never arrived", expect_beats.size()));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_list);
+    end
+    $finish;
+  end
+
+  task automatic run_test();
+    note($sformatf("starting test %s", test_name));
     case (test_name)
       "workload": test_workload();
       "rst_core": test_rst_core();
@@ -2266,18 +2829,9 @@ module monteria_eq_tb;
       "stress": test_stress();
       "reuse": test_reuse();
       "regs": test_regs();
+      "irq_set_counters": test_irq_set_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-
-    wait_clk(50);
-    if (expect_beats.size() != 0)
-      fail($sformatf("%0d soft beats never arrived", expect_beats.size()));
-    if (error_count == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
-    end
-    $finish;
-  end
+  endtask
 
 endmodule

@@ -250,7 +250,7 @@ module eq_apb_bridge_tb;
     wait_pclk(2);
     @(negedge pclk);
     presetn = 1'b1;
-    read_check("first access after presetn", 12'h000, 32'h4D51_0100, 1'b0);
+    read_check("first access after presetn", 12'h000, 32'h4D51_0200, 1'b0);
     apb(1'b0, 12'h000, '0, data, err, cycles, done);
     $display("ok ID read, %0d pclk cycles", cycles);
 
@@ -277,12 +277,13 @@ module eq_apb_bridge_tb;
 
     // Unlisted addresses and read-only registers
     write_check("write ID", 12'h000, 32'h0, 1'b1);
-    read_check("ID unchanged", 12'h000, 32'h4D51_0100, 1'b0);
+    read_check("ID unchanged", 12'h000, 32'h4D51_0200, 1'b0);
     write_check("write STATUS", 12'h008, 32'h0, 1'b1);
     write_check("write BURST_COUNT", 12'h014, 32'h0, 1'b1);
     write_check("write SLOT_VALID", 12'h01C, 32'h0, 1'b1);
     write_check("write STORE", 12'h800, 32'h0, 1'b1);
-    read_check("unlisted 0x020", 12'h020, 32'h0, 1'b1);
+    read_check("IRQ_SET reads zero", 12'h020, 32'h0, 1'b0);
+    read_check("unlisted 0x024", 12'h024, 32'h0, 1'b1);
     read_check("unlisted 0x7FC", 12'h7FC, 32'h0, 1'b1);
     read_check("unlisted 0xA00", 12'hA00, 32'h0, 1'b1);
     write_check("unlisted write", 12'h024, 32'h0, 1'b1);
@@ -300,13 +301,15 @@ module eq_apb_bridge_tb;
     store_delay = 2;
     $display("ok STORE reads");
 
-    // Counters count events and wrap
+    // Count events, clear on read and wrap at the 65,536th event of an interval
     pulse_event(0, 3);
     pulse_event(6, 2);
     read_check("BURST_COUNT", 12'h014, 32'd3, 1'b0);
     read_check("DROP_COUNT", 12'h018, 32'd2, 1'b0);
-    pulse_event(0, 65535);
-    read_check("BURST_COUNT wrapped", 12'h014, 32'd2, 1'b0);
+    read_check("BURST_COUNT cleared by its read", 12'h014, 32'd0, 1'b0);
+    read_check("DROP_COUNT cleared by its read", 12'h018, 32'd0, 1'b0);
+    pulse_event(0, 65537);
+    read_check("BURST_COUNT wrapped", 12'h014, 32'd1, 1'b0);
     $display("ok counters");
 
     // Interrupt status, enables and the irq level
@@ -411,7 +414,7 @@ module eq_apb_bridge_tb;
     end
     wait_pclk(6);
     expect_serves("request cut by rst_n", served_before);
-    read_check("ID after a cut request", 12'h000, 32'h4D51_0100, 1'b0);
+    read_check("ID after a cut request", 12'h000, 32'h4D51_0200, 1'b0);
     $display("ok rst_n as the request rises gives pslverr");
 
     // Core reset after the acknowledge crossed: normal completion
@@ -443,7 +446,7 @@ module eq_apb_bridge_tb;
     repeat (12) @(negedge clk);
     rst_n = 1'b1;
     wait_pclk(3);
-    read_check("ID after reset in the drain phase", 12'h000, 32'h4D51_0100, 1'b0);
+    read_check("ID after reset in the drain phase", 12'h000, 32'h4D51_0200, 1'b0);
     $display("ok rst_n in the drain phase");
 
     // presetn once the request has reached the core: served exactly once
@@ -491,7 +494,7 @@ module eq_apb_bridge_tb;
       $display("ERROR request served %0d times", serves - served_before);
       errors++;
     end
-    read_check("ID after presetn at the request", 12'h000, 32'h4D51_0100, 1'b0);
+    read_check("ID after presetn at the request", 12'h000, 32'h4D51_0200, 1'b0);
     $display("ok presetn as the request rises (%0d serve)", serves - served_before);
 
     // presetn while pready is high
@@ -513,7 +516,7 @@ module eq_apb_bridge_tb;
         abort = 1'b0;
       end
     join
-    read_check("ID after presetn at pready", 12'h000, 32'h4D51_0100, 1'b0);
+    read_check("ID after presetn at pready", 12'h000, 32'h4D51_0200, 1'b0);
     $display("ok presetn in the completion phase");
 
     // Both resets together
