@@ -236,9 +236,9 @@ Registers
 ---------
 
 The host reaches the registers over APB in ``pclk``, and every register lies in
-``clk``. Release 1.2 gives this map. The interface specification, section
-Registers, gives the fields, the order of events and the differences from
-release 1.1.
+``clk``. Release 2.0 gives this map, which is release 1.2's with a new
+version in ``ID``. The interface specification, section Registers, gives the
+fields, the order of events and the differences from release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -247,12 +247,12 @@ release 1.1.
      - Name
      - Access
      - Reset
-     - Change in release 1.2
+     - Change since release 1.1
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D51_0102
-     - version 0x0102 (0x0100 in release 1.1)
+     - 0x4D51_0200
+     - version 0x0200 (0x0102 in release 1.2, 0x0100 in release 1.1)
    * - 0x004
      - ``CTRL``
      - RW
@@ -292,7 +292,8 @@ release 1.1.
      - ``IRQ_SET``
      - WO
      - none
-     - new; a write of 1 sets that ``IRQ_STATUS`` bit, a read returns 0
+     - new in release 1.2; a write of 1 sets that ``IRQ_STATUS`` bit, a read
+       returns 0
    * - 0x800 to 0x9FC
      - ``STORE``
      - RO

@@ -282,9 +282,9 @@ that completes with ``apb_pslverr`` returns ``apb_prdata`` 0.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D51_0102
-     - bits 31:16 block identifier 0x4D51, bits 15:0 version (0x0102 is
-       release 1.2)
+     - 0x4D51_0200
+     - bits 31:16 block identifier 0x4D51, bits 15:0 version (0x0200 is
+       release 2.0)
    * - 0x004
      - ``CTRL``
      - RW
@@ -361,6 +361,7 @@ and leaves the count. A read that completes with
 ``apb_pslverr`` clears nothing, and ``rst_n`` clears both counters. A counter
 wraps to 0 at the 65,536th event of one interval.
 
+Release 1.2 has the same registers and reads ``ID`` as 0x4D51_0102.
 Release 1.1 differs in three places. ``ID`` reads 0x4D51_0100, the counters
 are read-only (RO) and count from ``rst_n`` only, and 0x020 is unlisted, so an
 access to it completes with ``apb_pslverr``.

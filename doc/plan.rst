@@ -436,13 +436,21 @@ reset synchronizers. There are eight chains, stitched by location: seven in
 Floorplan
 ---------
 
-The data flow runs west to east. The core is sized from the synthesized cell
-area with scan flops (about 1,220,000 um2) and the 431,125 um2 of the six
-macros at 52% utilization, at a width of 1.5 times the height::
+The data flow runs west to east. The core was sized in release 1.1 from the
+synthesized cell area with scan flops (1,222,107 um2) and the 431,125 um2 of
+the six macros at 52% utilization, at a width of 1.5 times the height::
 
     core area   = (cell area + 431,125 um2) / 0.52 = 3,177,000 um2
     core height = sqrt(core area / 1.5) = 1,455 um
     core width  = 1.5 x core height      = 2,183 um
+
+That origin left only about 3,000 um2 of headroom before the core would grow by
+a row, the pins would move and the die would pass its area limit. From release
+2.0 the floorplan therefore sets the frozen outline directly: core 2,183.04 x
+1,455.30 um (385 rows of 3.78 um, 4,548 sites of 0.48 um), die 2,203.20 x
+1,477.98 um, core offset 10.08 um in x and 11.34 um in y. Cells and spare
+cells may grow within it, and the floorplan check fails if the placed die or
+core differs.
 
 Buffers A and B take the north-west and south-west corners, with the west-edge
 stream pins, input logic and MAC array between them. The predictor store lies
@@ -457,3 +465,80 @@ rotated, every channel that macro pins face is at least 80 um wide, and the
 mouth of the traceback band carries a soft placement blockage. The scripts
 that draw this are in ``flow/``, and ``flow/README.rst`` lists the pins and the
 grid.
+
+Spare cells
+-----------
+
+Spare cells serve metal-only repair after tape-out. They stand in groups of
+one RTL module, ``eq_spare_group``, which instantiates kit cells and is
+instantiated ``SPARE_GROUPS`` times in the top, so that the RTL, the
+synthesized netlist and the final netlist all hold them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, or a buffer from the pair
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - two-input logic, or an inverter with one input left tied
+   * - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``
+     - 1 each
+     - and-or and or-and terms
+   * - ``sg13g2_mux2_2``
+     - 1
+     - a select, or an enable on a held value
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a polarity change, a compare bit
+   * - ``sg13g2_buf_4``
+     - 1
+     - a repeater on a long or heavily loaded net
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold padding, since a metal-only fix cannot place a delay cell
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - a register on the ungated ``clk`` branch with the core reset
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3
+     - the group's own tie nets
+
+The 24 tied inputs (every gate input and the flip-flop's D) share the group's
+three tie nets, at most eight loads each, and every gate output is open. The
+flip-flop takes ``clk`` from the ungated register branch and the synchronized
+core reset, its D is tied low, and it is stitched into the nearest ``clk`` scan
+chain, so that a fix that uses it needs no new clock, reset or scan wiring.
+
+About 105 groups stand as fixed cells on a grid of about 160 um over the
+standard-cell rows. A grid point that falls on a macro or its halo moves to the
+nearest free row outside it, and one group stands in the south pin gap beside
+the clock gates. Every standard cell then lies within 200 um (Manhattan) of a
+group. The groups are placed before global placement and marked ``dont_touch``
+(the flip-flop aside, since a ``dont_touch`` flip-flop stops the clock tree
+builder), and synthesis, buffer removal and tie repair leave them whole.
+
+A metal-only fix changes wires and vias alone:
+
+- You pick the nearest group with free cells of the functions you need, from
+  the spare cell list that ``scripts/spare_list.py`` writes from the final
+  database (each group's place, its cells with their free pins, its tie nets).
+- To use a gate, you cut the wire from its input pin to the tie net, on the
+  pin's own Metal1 or at the first via, and route the new net to the pin. The
+  other inputs may stay tied when the gate serves as an inverter (a NAND input
+  tied high, a NOR input tied low).
+- The output pin is open, so you only route the new net from it.
+- To take over the flip-flop, you cut D from its tie net and route the new data
+  to it. Clock, reset and scan enable are already wired, and the scan chain
+  runs through it, so a scan pattern set must be regenerated after such a fix.
+- To cut an existing net where the fix needs it, you break the wire on a
+  routing layer between the old driver and the loads that move to the spare.
+
+Sign-off counts the spare cells among its logic cells. Their only function is
+metal-only repair, so the structure settings allow their constant and open
+outputs and the coverage and mutant settings leave ``eq_spare_group`` out with
+that reason.

@@ -27,7 +27,10 @@ proc eco_misses {} {
         foreach corner {slow fast} {
             set setup [sta::worst_slack -corner $corner -max]
             set hold [sta::worst_slack -corner $corner -min]
-            puts [format "round timing, %s %s: setup %.3f ns, hold %.3f ns" $mode $corner $setup $hold]
+            set setup_tns [sta::total_negative_slack -corner $corner -max]
+            set hold_tns [sta::total_negative_slack -corner $corner -min]
+            puts [format "round timing, %s %s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" \
+                $mode $corner $setup $setup_tns $hold $hold_tns]
             if {$setup < $eco_setup_margin} {
                 lappend misses "setup $mode $corner [format %.3f $setup]"
             }
@@ -114,6 +117,21 @@ proc upsize_slew_drivers {file} {
 
 step "Check the margins"
 set misses [eco_misses]
+
+# Write the worst setup path of the round's database in each mode at the slow corner
+set out [open $report_dir/5_eco${round}_timing.rpt w]
+close $out
+foreach mode {func shift} {
+    set ::SIGNOFF_MODE $mode
+    read_mode_constraints
+    set out [open $report_dir/5_eco${round}_timing.rpt a]
+    puts $out [format "%s: WNS %.3f ns, TNS %.3f ns at the slow corner" $mode \
+        [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
+    close $out
+    report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $report_dir/5_eco${round}_timing.rpt
+}
+set ::SIGNOFF_MODE func
+read_mode_constraints
 if {![llength $misses]} {
     puts "ECO round $round: the margins hold, nothing to repair"
     file copy -force $in_odb $out_odb
