@@ -269,8 +269,8 @@ signoff: $(BUILD)/6_final.gds views
 	echo "signoff: $$(( $$(date +%s) - start )) s"; exit $$status
 
 own-clock-tree:
-	CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_REPORT=$(BUILD)/own/clock_tree.rpt CLOCK_SIGNOFF=build/signoff/monteria_eq/report.json \
-		$(OPENROAD) scripts/clock_tree_report.tcl
+	CLOCK_ODB=$(BUILD)/6_final.odb CLOCK_REPORT=$(BUILD)/own/clock_tree.rpt CLOCK_SINKS=$(BUILD)/own/clock_sinks.tsv \
+		CLOCK_SIGNOFF=build/signoff/monteria_eq/report.json $(OPENROAD) scripts/clock_tree_report.tcl
 
 own-trunk:
 	TRUNK_ODB=$(BUILD)/6_final.odb TRUNK_REPORT=$(BUILD)/own/trunk.rpt $(OPENROAD) scripts/trunk_report.tcl

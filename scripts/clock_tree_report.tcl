@@ -138,7 +138,28 @@ try {
             incr routed
         }
     }
-    if {$routed == [llength $nets]} {
+    # Read the SPEF files that CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST name in place of an own extraction
+    set spef_files {}
+    foreach corner {slow fast} {
+        set variable CLOCK_SPEF_[string toupper $corner]
+        if {[info exists ::env($variable)]} {
+            dict set spef_files $corner [file normalize $::env($variable)]
+        }
+    }
+    if {[dict size $spef_files] == 1} {
+        error "set both CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST, or neither"
+    }
+    if {[dict size $spef_files] && $routed != [llength $nets]} {
+        error "$routed of [llength $nets] clock nets are routed, so the SPEF files cannot cover the tree"
+    }
+    if {[dict size $spef_files]} {
+        dict for {corner spef_file} $spef_files {
+            if {![file readable $spef_file]} {
+                error "cannot read $spef_file"
+            }
+            read_spef -corner $corner $spef_file
+        }
+    } elseif {$routed == [llength $nets]} {
         set spef_prefix [file rootname $::env(CLOCK_REPORT)]
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
@@ -161,7 +182,9 @@ try {
             file delete ${spef_prefix}_$corner.spef
         }
         unset text scaled
+    }
 
+    if {$routed == [llength $nets]} {
         # Check that the extraction covers every net of the tree
         # A partially annotated driver is followed by its loads without parasitics, indented by two spaces
         sta::redirect_string_begin
@@ -203,8 +226,14 @@ try {
                 }
             }
         }
-        say [format "%-34s %s" "parasitics" "extracted from the routed wires (OpenRCX, nominal rules)"]
-        say [format "%-34s %s" "wire capacitance" "times [dict get $capacitance_scale slow] at slow, [dict get $capacitance_scale fast] at fast, as sign-off scales it"]
+        if {[dict size $spef_files]} {
+            dict for {corner spef_file} $spef_files {
+                say [format "%-34s %s" "parasitics at $corner" $spef_file]
+            }
+        } else {
+            say [format "%-34s %s" "parasitics" "extracted from the routed wires (OpenRCX, nominal rules)"]
+            say [format "%-34s %s" "wire capacitance" "times [dict get $capacitance_scale slow] at slow, [dict get $capacitance_scale fast] at fast, as sign-off scales it"]
+        }
     } elseif {$routed == 0} {
         estimate_parasitics -placement
         say [format "%-34s %s" "parasitics" "estimated from placement (setRC.tcl)"]
@@ -212,6 +241,7 @@ try {
         error "$routed of [llength $nets] clock nets are routed, so neither extraction nor estimation covers the tree"
     }
     say [format "%-34s %s" "arrival" "latest arrival of the active edge, SDC derates applied"]
+    say [format "%-34s %s" "midway arrival" "halfway between the earliest early and the latest late arrival"]
 
     step "Find the clock arrival at every sink"
     sta::worst_slack_cmd max
@@ -246,27 +276,34 @@ try {
             continue
         }
 
-        set paths [$vertex path_iterator $active max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (\w+)\)} [$path tag] -> corner path_clock mark mode]} {
-                error "cannot read the path tag '[$path tag]' at $name"
+        # Keep the latest late arrival and the earliest early arrival
+        foreach side {max min} {
+            set paths [$vertex path_iterator $active $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (\w+)\)} [$path tag] -> corner path_clock mark mode]} {
+                    error "cannot read the path tag '[$path tag]' at $name"
+                }
+                if {$path_clock ne $clock_name} {
+                    continue
+                }
+                if {$mode ne "prop"} {
+                    error "the clock $clock_name is not propagated at $name"
+                }
+                set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+                set latency [expr {([$path arrival] - [$clock time $source_edge]) * 1e9}]
+                if {$side eq "max"} {
+                    if {![info exists arrival($name,$corner)] || $latency > $arrival($name,$corner)} {
+                        set arrival($name,$corner) $latency
+                    }
+                } elseif {![info exists early($name,$corner)] || $latency < $early($name,$corner)} {
+                    set early($name,$corner) $latency
+                }
             }
-            if {$path_clock ne $clock_name} {
-                continue
-            }
-            if {$mode ne "prop"} {
-                error "the clock $clock_name is not propagated at $name"
-            }
-            set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
-            set latency [expr {([$path arrival] - [$clock time $source_edge]) * 1e9}]
-            if {![info exists arrival($name,$corner)] || $latency > $arrival($name,$corner)} {
-                set arrival($name,$corner) $latency
-            }
+            $paths finish
         }
-        $paths finish
         foreach corner $corners {
-            if {![info exists arrival($name,$corner)]} {
+            if {![info exists arrival($name,$corner)] || ![info exists early($name,$corner)]} {
                 incr missing
                 if {$missing <= 10} {
                     fail "no arrival of $clock_name at $name at the $corner corner"
@@ -283,12 +320,14 @@ try {
     foreach corner $corners {
         set times {}
         set register_times {}
+        set register_midway {}
         foreach entry $names {
             lassign $entry name type
-            if {[info exists arrival($name,$corner)]} {
+            if {[info exists arrival($name,$corner)] && [info exists early($name,$corner)]} {
                 lappend times [list $name $arrival($name,$corner) $type]
                 if {$type eq "register"} {
                     lappend register_times $arrival($name,$corner)
+                    lappend register_midway [expr {($early($name,$corner) + $arrival($name,$corner)) / 2}]
                 }
             }
         }
@@ -306,6 +345,8 @@ try {
             continue
         }
         set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+        set register_skew($corner) [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]
+        set midway_skew($corner) [expr {[tcl::mathfunc::max {*}$register_midway] - [tcl::mathfunc::min {*}$register_midway]}]
 
         say ""
         say "Corner $corner, [llength $times] sinks"
@@ -314,6 +355,8 @@ try {
         say [format "  %-32s %7.3f ns" "mean register arrival" $mean]
         say [format "  %-32s %7.3f ns, limit %.1f" "skew" $skew $skew_limit]
         say [format "  %-32s %7.3f ns, limit %.1f" "insertion delay" $latest $insertion_limit]
+        say [format "  %-32s %7.3f ns" "register skew, late arrival" $register_skew($corner)]
+        say [format "  %-32s %7.3f ns" "register skew, midway arrival" $midway_skew($corner)]
 
         say "  Latest sinks"
         foreach entry [lrange [lreverse $times] 0 4] {
@@ -338,7 +381,26 @@ try {
         }
     }
 
-    # The residual is reported, not judged, and only against sign-off's report of the same database
+    # List every sink's early and late arrival on request
+    if {[info exists ::env(CLOCK_SINKS)]} {
+        set out [open $::env(CLOCK_SINKS) w]
+        puts $out "sink\ttype\tcorner\tearly_ns\tlate_ns\tmidway_ns"
+        foreach entry $names {
+            lassign $entry name type
+            foreach corner $corners {
+                if {[info exists arrival($name,$corner)] && [info exists early($name,$corner)]} {
+                    puts $out [format "%s\t%s\t%s\t%.6f\t%.6f\t%.6f" $name $type $corner $early($name,$corner) \
+                        $arrival($name,$corner) [expr {($early($name,$corner) + $arrival($name,$corner)) / 2}]]
+                }
+            }
+        }
+        close $out
+        say ""
+        say "Sink arrivals listed in $::env(CLOCK_SINKS)"
+    }
+
+    # Sign-off's clock_skew_ns spans the register clock pins only, each at the midpoint of its early and late arrival.
+    # The residual is taken on that definition, reported and not judged, and only against sign-off's report of the same database.
     step "Compare the skew with sign-off's"
     say ""
     if {![info exists ::env(CLOCK_SIGNOFF)]} {
@@ -359,7 +421,8 @@ print(report["figures"]["clock_skew_ns"], int(same))
     } else {
         set widest ""
         foreach corner $corners {
-            if {[info exists corner_skew($corner)] && ($widest eq "" || $corner_skew($corner) > $corner_skew($widest))} {
+            if {[info exists midway_skew($corner)] && [info exists corner_skew($corner)] &&
+                ($widest eq "" || $midway_skew($corner) > $midway_skew($widest))} {
                 set widest $corner
             }
         }
@@ -367,8 +430,13 @@ print(report["figures"]["clock_skew_ns"], int(same))
             fail "no skew to compare with sign-off's"
         } else {
             say "Skew against sign-off's, which is one figure for the block (clock_skew_ns in $::env(CLOCK_SIGNOFF))"
+            say "over the register clock pins, each midway between its early and late arrival, at the $widest corner"
             say [format "  %-32s %7.3f ns" "sign-off" $signoff_skew]
-            say [format "  %-32s %7.3f ns, residual %+.3f ns" "this report, $widest corner" $corner_skew($widest) [expr {$corner_skew($widest) - $signoff_skew}]]
+            say [format "  %-32s %7.3f ns, residual %+.3f ns" "this report" $midway_skew($widest) [expr {$midway_skew($widest) - $signoff_skew}]]
+            say "This report's own skew against the same figure"
+            say [format "  %-32s %+7.3f ns" "late instead of midway arrival" [expr {$register_skew($widest) - $midway_skew($widest)}]]
+            say [format "  %-32s %+7.3f ns" "macro clock pins included" [expr {$corner_skew($widest) - $register_skew($widest)}]]
+            say [format "  %-32s %7.3f ns, %+.3f ns over sign-off's" "skew, $widest corner" $corner_skew($widest) [expr {$corner_skew($widest) - $signoff_skew}]]
         }
     }
 } on error {message} {

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Clock reports on bad databases
+# Clock reports on bad databases, and on one with spare flops
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -53,6 +53,9 @@ expect_fail signoff-of-another-database CLOCK_TREE "$work/other_signoff.log" "re
     env CLOCK_ODB="$routed_odb" CLOCK_REPORT="$work/other_signoff.rpt" CLOCK_SIGNOFF=tests/cases/clock_signoff_other/report.json \
     "${openroad[@]}" scripts/clock_tree_report.tcl
 
+expect_fail spef-at-one-corner CLOCK_TREE "$work/one_spef.log" "cannot measure the tree" "CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST" \
+    env CLOCK_ODB="$routed_odb" CLOCK_REPORT="$work/one_spef.rpt" CLOCK_SPEF_SLOW=/dev/null "${openroad[@]}" scripts/clock_tree_report.tcl
+
 expect_fail clock-without-database CLOCK_TREE "$work/no_database.log" "cannot read" "no_such.odb" \
     env CLOCK_ODB="$work/no_such.odb" CLOCK_REPORT="$work/no_database.rpt" "${openroad[@]}" scripts/clock_tree_report.tcl
 
@@ -72,5 +75,22 @@ for kind in narrow metal2; do
         env TRUNK_ODB="$work/${kind}_trunk.odb" TRUNK_REPORT="$work/${kind}_trunk.rpt" "${openroad[@]}" scripts/trunk_report.tcl
 done
 
-echo "$passed failed as they must, $failed did not"
+# Spare flops on the ungated branch must pass and be measured at both corners
+echo "=== add spare flops to $tree_odb"
+SPARE_SOURCE=$tree_odb SPARE_TARGET=$work/spare_flops.odb "${openroad[@]}" tests/clock/add_spare_flops.tcl || exit 1
+echo "=== spare-flops: the tree report on $work/spare_flops.odb"
+env CLOCK_ODB="$work/spare_flops.odb" CLOCK_REPORT="$work/spare_flops.rpt" CLOCK_SINKS="$work/spare_flops.tsv" \
+    "${openroad[@]}" scripts/clock_tree_report.tcl > "$work/spare_flops.log" 2>&1
+status=$?
+measured=$(grep -cP '^spare_flop_\d+/CLK\tregister\t(slow|fast)\t' "$work/spare_flops.tsv" 2>/dev/null)
+if [ $status -eq 0 ] && [ "$(tail -n 1 "$work/spare_flops.log")" = "CLOCK_TREE PASS" ] && [ "${measured:-0}" -eq 210 ]; then
+    echo "=== spare-flops: passed with 105 spares measured at both corners"
+    spare=PASS
+else
+    echo "=== spare-flops: exit $status, ${measured:-0} spare arrivals of 210"
+    spare=FAIL
+fi
+
+echo "$passed failed as they must, $failed did not; spare flops $spare"
+[ "$spare" = PASS ] || exit 1
 [ "$failed" -eq 0 ]
