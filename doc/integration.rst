@@ -104,8 +104,10 @@ the constraints assume at both clock pins.
 The table gives the ``clk`` tree of run ``rel3`` (release 1.1) from its
 clock-tree report, counted from the ``clk`` pin with the derates of the
 constraints and wire capacitance scaled by 1.12 at slow and 0.88 at fast, as
-sign-off scales it. Sign-off's own skew on the same database is 0.322 ns. The insertion delay is the
-latest arrival at any sink, SRAM clock pins included.
+sign-off scales it. Each arrival is the late one, so the skew is 0.021 ns
+above sign-off's 0.322 ns, which takes every register midway between its
+early and late arrival. The insertion delay is the latest arrival at any
+sink, SRAM clock pins included.
 
 .. list-table::
    :header-rows: 1
