@@ -87,8 +87,23 @@ module eq_burst_ctrl (
     end
   end
 
-  // Pass the taps of the half in work
-  assign fit_taps = fit_half ? half_taps1 : half_taps0;
+  // Pass the taps of the half in work, through a copy of the half select for each 24 bits.
+  // fit_half alone drove about 450 loads across the fit, and keep stops synthesis from
+  // merging the copies back into it.
+  for (genvar group = 0; group < 12; group++) begin : g_taps_half
+    logic select;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select <= 1'b0;
+      end else if (launch) begin
+        select <= take_half;
+      end
+    end
+
+    assign fit_taps[24 * group +: 24] = select ? half_taps1[24 * group +: 24] : half_taps0[24 * group +: 24];
+  end
 
   // Free the half after its last buffer read
   always_ff @(posedge clk or negedge rst_n) begin

@@ -11,6 +11,7 @@ module eq_tap_turn (
 
   logic        running;
   logic [3:0]  index;
+  logic [3:0]  index_next;
   logic [23:0] sample;
   logic        stage_valid;
   logic [3:0]  stage_index;
@@ -28,22 +29,40 @@ module eq_tap_turn (
   logic [21:0] sum_scaled;
 
   // step through the 16 tap phases, one a cycle
+  assign index_next = start ? 4'd0 : (running ? index + 4'd1 : index);
+
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       index <= 4'd0;
-    end else if (start) begin
-      running <= 1'b1;
-      index <= 4'd0;
-    end else if (running) begin
-      index <= index + 4'd1;
-      if (index == 4'd15) begin
+    end else begin
+      index <= index_next;
+      if (start) begin
+        running <= 1'b1;
+      end else if (running && index == 4'd15) begin
         running <= 1'b0;
       end
     end
   end
 
-  assign sample = g_taps[24 * index +: 24];
+  // Select the sample through a copy of the index for each three-bit slice. One register
+  // drove all 168 select pins of the 24 multiplexers, and placement strung them on a
+  // ten-buffer chain across the trellis. keep stops synthesis from merging the copies.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_select
+    logic [3:0] select;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select <= 4'd0;
+      end else begin
+        select <= index_next;
+      end
+    end
+
+    assign sample[3 * slice +: 3] = g_taps[24 * select + 3 * slice +: 3];
+  end
 
   // form i - q and i + q
   always_ff @(posedge clk or negedge rst_n) begin

@@ -362,18 +362,24 @@ module eq_trellis #(
     logic [13:0] lane_pm;
 
     if (HALVES == 2) begin : g_shared
-      // Give each lane its own copy of the half select, which otherwise drives every lane's feedback multiplexer through a deep buffer tree
-      (* keep *) logic half_select;
+      // Give each 16 bits of a lane's feedback multiplexer a copy of the half select, which
+      // otherwise drives every lane through a deep buffer tree. keep goes on the process,
+      // because on the variable it does not stop synthesis from merging the copies.
+      for (genvar part = 0; part < 4; part++) begin : g_part
+        logic half_select;
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-          half_select <= 1'b0;
-        end else begin
-          half_select <= token_half[0];
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            half_select <= 1'b0;
+          end else begin
+            half_select <= token_half[0];
+          end
         end
+
+        assign lane_feedback[16 * part +: 16] = half_select ? feedback[l + 4][16 * part +: 16] : feedback[l][16 * part +: 16];
       end
 
-      assign lane_feedback = half_select ? feedback[l + 4] : feedback[l];
       assign lane_pm = token_half[5] ? pm[l + 4] : pm[l];
     end else begin : g_own
       assign lane_feedback = feedback[l % 8];

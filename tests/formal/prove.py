@@ -23,7 +23,8 @@ PROOFS = [
         "change": "tap-turn index counts while idle (running stuck at 1 as the condition of the index step)",
         "edits": {
             "eq_tap_turn.sv": [
-                ("end else if (running) begin", "end else if (1'b1) begin"),
+                ("assign index_next = start ? 4'd0 : (running ? index + 4'd1 : index);",
+                 "assign index_next = start ? 4'd0 : (1'b1 ? index + 4'd1 : index);"),
             ],
         },
         "expect": "proved",
