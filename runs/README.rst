@@ -368,3 +368,14 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - 0 (router, KLayout)
      - 1,440,285
      - ``eco1.rst``
+   * - hfo
+     - ``2dd6e3e``, copies of three high-fanout registers in the RTL
+     - ``make synth``, ``signoff run --only design,bench,coverage,mutants``
+       (4 passed)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - ``hfo.rst``

@@ -22,3 +22,10 @@ What the freeze rests on:
   change.
 
 CI runs the coverage check with the bench and the mutants from this commit on.
+
+The RTL changed after the freeze at ``2dd6e3e``, for the report of run
+``hfo`` (``hfo.rst``): three select registers that drive hundreds of loads
+each, one of them the start of the worst path after detailed routing, were
+given copies. The twelve bench runs still pass bit for bit, and coverage
+(99.73% of lines, 99.40% of branches) and the mutant check (28 of 30, 18 of
+20 in control logic) pass on it.
