@@ -531,6 +531,18 @@ module monteria_eq #(
     .rdata   (soft_rdata)
   );
 
+  // Spare groups for metal-only repair. The count must equal the grid places that
+  // the floorplan finds, which stops on a difference.
+  localparam int SPARE_GROUPS = 115;
+
+  for (genvar g = 0; g < SPARE_GROUPS; g++) begin : g_spare
+    eq_spare_group u_group (
+      .clk     (clk),
+      .rst_n   (core_rst_n),
+      .scan_en (scan_en)
+    );
+  end
+
   // Tie off the scan outputs until the chains are stitched
   assign scan_out = '0;
 
