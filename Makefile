@@ -28,9 +28,9 @@ ORFS := $(call orfs,$(ORFS_WORK),$(RTL_FILES))
 
 # Inputs of each stage, hashed into its stamp
 SYNTH_INPUTS := $(RTL_FILES) flow/config.mk
-FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl $(SDC)
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl scripts/spare_grid.py scripts/check_spares.py $(SDC)
 PLACE_INPUTS := $(BUILD)/2_floorplan.def flow/setup.tcl flow/place.tcl flow/scan.tcl $(SDC)
-CHECK_INPUTS := $(BUILD)/2_floorplan.def $(BUILD)/3_place.def scripts/check_floorplan.py flow/setup.tcl flow/check.tcl flow/image.py $(SDC)
+CHECK_INPUTS := $(BUILD)/2_floorplan.def $(BUILD)/3_place.def scripts/check_floorplan.py scripts/check_spares.py scripts/spare_grid.py flow/setup.tcl flow/check.tcl flow/image.py $(SDC)
 CTS_INPUTS := $(BUILD)/3_place.odb flow/setup.tcl flow/post_place.tcl flow/cts.tcl $(SDC)
 ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/setup.tcl flow/post_place.tcl flow/route.tcl $(SDC)
 DROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/setup.tcl flow/post_place.tcl flow/trunk_wires.tcl flow/trunk_route.tcl flow/droute.tcl
@@ -102,9 +102,11 @@ endef
 $(BUILD)/1_synth.odb: $(STAMPS)/synth.sha
 	$(call synthesize,$(BUILD),$(ORFS),$(ORFS_RESULTS),$(RTL_FILES))
 
+# Spare groups must come through synthesis and the floorplan whole
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	@mkdir -p $(LOGS)
 	SYNTH_ODB=$(BUILD)/1_synth.odb $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+	python3 scripts/check_spares.py --netlist $(BUILD)/1_synth.v --def $(BUILD)/2_floorplan.def 2>&1 | tee $(LOGS)/2_check_spares.log
 
 $(BUILD)/3_place.odb: $(STAMPS)/place.sha
 	@mkdir -p $(LOGS)
@@ -115,6 +117,7 @@ $(BUILD)/3_place.checked: $(STAMPS)/check.sha
 	for mode in func shift; do \
 		SIGNOFF_MODE=$$mode CHECK_ODB=$(BUILD)/3_place.odb $(OPENROAD) flow/check.tcl 2>&1 | tee $(LOGS)/3_check_$$mode.log; \
 	done
+	python3 scripts/check_spares.py --netlist $(BUILD)/1_synth.v --def $(BUILD)/3_place.def 2>&1 | tee $(LOGS)/3_check_spares.log
 	python3 scripts/check_floorplan.py $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def 2>&1 | tee $(LOGS)/3_check_floorplan.log
 	klayout -zz -r flow/image.py -rd layout=$(BUILD)/3_place.def -rd png=$(REPORTS)/3_place.png
 	touch $@

@@ -8,31 +8,70 @@ load_stage $::env(SYNTH_ODB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-step "Remove the synthesis buffers"
-remove_buffers
+step "Find the spare groups"
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^g_spare\\?\[(\d+)\\?\]\.u_group\.} [$inst getName] -> index]} {
+        dict lappend spare_groups $index $inst
+    }
+}
+set spare_cells [concat {*}[dict values $spare_groups]]
+puts "[dict size $spare_groups] spare groups, [llength $spare_cells] cells"
 
+# Without a list, remove_buffers also takes the spare buffer and delay cell, and with
+# an empty list it takes every buffer, so the step is skipped when none is left
+step "Remove the synthesis buffers"
+set buffer_masters {}
+foreach cell [get_lib_cells */sg13g2_*] {
+    if {[get_property $cell is_buffer]} {
+        lappend buffer_masters [get_name $cell]
+    }
+}
+set buffer_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $buffer_masters && $inst ni $spare_cells} {
+        lappend buffer_names [$inst getName]
+    }
+}
+puts "[llength $buffer_names] synthesis buffers"
+if {[llength $buffer_names]} {
+    remove_buffers {*}$buffer_names
+}
+
+# repair_tie_fanout would give every spare tie load a tie cell of its own, so the spare
+# tie cells are taken off their nets for the repair and put back after it
 step "Give each tie load its own tie cell"
+set spare_ties {}
+foreach inst $spare_cells {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+        set output [$inst findITerm [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]]
+        lappend spare_ties [list $output [$output getNet]]
+        $output disconnect
+    }
+}
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
     repair_tie_fanout -separation 2 $library/$cell/$port
 }
+foreach item $spare_ties {
+    lassign $item output net
+    $output connect $net
+}
+puts "[llength $spare_ties] spare tie cells kept out of the repair"
 
 # Scan flops must replace the plain ones before the grid exists, since scan_replace fails on a built grid
 step "Swap flops for scan flops"
 scan_swap
 
-step "Size the core"
+step "Set the frozen outline"
 lassign [cell_areas] std_area macro_area
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($std_area + $macro_area) / $core_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $core_aspect / $site_width)}]
-set core_x0 [expr {$site_width * ceil($core_margin / $site_width)}]
-set core_y0 [expr {$row_height * ceil($core_margin / $row_height)}]
-set die_width [expr {$core_width + 2 * $core_x0}]
-set die_height [expr {$core_height + 2 * $core_y0}]
-puts [format "std cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $std_area $macro_area $core_width $core_height]
+set core_x0 [expr {($die_width - $core_width) / 2}]
+set core_y0 [expr {($die_height - $core_height) / 2}]
+puts [format "std cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f %%" \
+    $std_area $macro_area $core_width $core_height [expr {100 * ($std_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
@@ -167,12 +206,121 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_i
 step "Build the power grid"
 source $flow_dir/pdn.tcl
 
+step "Place the spare groups"
+# Two rows a group, lower row first
+set spare_rows {
+    {u_flop u_tie_low0 u_tie_low1 u_tie_high u_inv0 u_inv1 u_nand0 u_nand1}
+    {u_nor0 u_nor1 u_aoi u_oai u_mux u_xor u_buffer u_delay}
+}
+set db_site [expr {round($site_width * $units)}]
+set db_row [expr {round($row_height * $units)}]
+set spare_masters [dict create]
+foreach inst [dict get $spare_groups 0] {
+    dict set spare_masters [lindex [split [$inst getName] .] end] [$inst getMaster]
+}
+set group_width 0
+foreach members $spare_rows {
+    set width 0
+    foreach member $members {
+        set width [expr {$width + [[dict get $spare_masters $member] getWidth]}]
+    }
+    set group_width [expr {max($group_width, $width)}]
+}
+
+# Keep-outs: SRAMs with their halos, and the blockages
+set keepouts {}
+foreach inst [list $buffer_a $buffer_b $store $decisions $metrics $soft_memory] {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    lappend keepouts [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set gap_west [lindex $keepouts 1 2]
+set gap_east [lindex $keepouts 3 0]
+
+set core [$block getCoreArea]
+set command [list python3 $project_root/scripts/spare_grid.py \
+    --core [$core xMin] [$core yMin] [$core xMax] [$core yMax] \
+    --size $group_width [expr {2 * $db_row}] --site $db_site --row $db_row \
+    --pitch [expr {round($spare_pitch * $units)}] --deep [expr {round($spare_depth * $units)}] \
+    --south-gap $gap_west $gap_east]
+foreach box $keepouts {
+    lappend command --keepout {*}$box
+}
+set spare_places [split [string trim [exec {*}$command]] "\n"]
+puts "[llength $spare_places] spare places, [dict size $spare_groups] spare groups in the netlist"
+if {[llength $spare_places] != [dict size $spare_groups]} {
+    error "floorplan: the grid has [llength $spare_places] spare places, the RTL's SPARE_GROUPS gives [dict size $spare_groups]"
+}
+
+# Return the orientation of the row that holds a span of sites, or fail
+proc row_orient {x y width} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} {
+            return [$row getOrient]
+        }
+    }
+    error "floorplan: no row holds [expr {$x / 1000.0}] to [expr {($x + $width) / 1000.0}] um at [expr {$y / 1000.0}] um"
+}
+
+set spare_area 0.0
+set group 0
+foreach place $spare_places {
+    lassign $place x y
+    set members [dict create]
+    foreach inst [dict get $spare_groups $group] {
+        dict set members [lindex [split [$inst getName] .] end] $inst
+    }
+    foreach row_members $spare_rows line {0 1} {
+        set row_y [expr {$y + $line * $db_row}]
+        set orient [row_orient $x $row_y $group_width]
+        set cell_x $x
+        foreach member $row_members {
+            if {![dict exists $members $member]} {
+                error "floorplan: spare group $group has no $member"
+            }
+            set inst [dict get $members $member]
+            $inst setOrient $orient
+            $inst setLocation $cell_x $row_y
+            $inst setPlacementStatus FIRM
+            set master [$inst getMaster]
+            set cell_x [expr {$cell_x + [$master getWidth]}]
+            set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
+        }
+    }
+    if {[dict size $members] != [llength [concat {*}$spare_rows]]} {
+        error "floorplan: spare group $group has [dict size $members] cells"
+    }
+    incr group
+}
+
+# Repair must leave the spare gates and ties alone. The flop stays free, because the
+# tree builder stops on a dont_touch sink (ODB-0370).
+set untouched 0
+foreach inst $spare_cells {
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbp_1"} {
+        $inst setDoNotTouch 1
+        incr untouched
+    }
+}
+foreach item $spare_ties {
+    [lindex $item 1] setDoNotTouch 1
+}
+puts "[dict size $spare_groups] spare groups fixed, $untouched cells and [llength $spare_ties] tie nets dont_touch"
+
 step "Write the floorplan report"
 set report [open $report_dir/2_floorplan.rpt w]
 puts $report [format "std cell area   %10.0f um2 (scan flops included)" $std_area]
 puts $report [format "macro area      %10.0f um2" $macro_area]
 puts $report [format "core            %10.2f x %.2f um (%.0f um2)" $core_width $core_height [expr {$core_width * $core_height}]]
-puts $report [format "utilization     %10.1f %%" [expr {100 * ($std_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "utilization     %10.1f %% (frozen outline)" [expr {100 * ($std_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "spare groups    %10d" [dict size $spare_groups]]
+puts $report [format "spare cells     %10d (%.0f um2)" [llength $spare_cells] $spare_area]
 puts $report [format "north row       %10.0f um" $north_row]
 puts $report [format "south row       %10.0f um" $south_row]
 puts $report [format "store channel   %10.0f um" $store_channel]

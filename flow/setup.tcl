@@ -23,7 +23,14 @@ set sdc_file $project_root/constraints/monteria_eq.sdc
 # Floorplan and scan targets
 set core_utilization 0.52
 set core_aspect 1.5
-set core_margin 10.0
+
+# Frozen outline, centred in the die. Release 1.1 sized it from its cell area at 52%
+# utilization, an aspect of 1.5 and a 10 um margin, and every later release keeps it.
+set core_width 2183.04
+set core_height 1455.30
+set die_width 2203.20
+set die_height 1477.98
+
 set macro_halo 10.0
 set min_channel 80.0
 set band_height 100.0
@@ -33,6 +40,11 @@ set south_pin_gap 140.0
 set max_signal_layer Metal5
 set place_density 0.70
 set scan_chain_count 8
+
+# Spare groups on a grid over the rows. A grid point on a keep-out moves out across
+# the nearest edge, unless it lies deeper than spare_depth in it.
+set spare_pitch 160.0
+set spare_depth 40.0
 
 # Cells the tools may not pick, as the platform lists them
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
