@@ -236,7 +236,12 @@ proc scan_stitch {report} {
             set previous [$scan_in getNet]
             foreach inst $ordered {
                 [$inst findITerm SCD] connect $previous
-                set previous [[$inst findITerm Q] getNet]
+                set output [$inst findITerm Q]
+                # A spare flop's Q is open until it joins the chain
+                if {[$output getNet] eq "NULL"} {
+                    $output connect [odb::dbNet_create $block "scan_spare_[$inst getId]"]
+                }
+                set previous [$output getNet]
             }
             set scan_out [$block findBTerm "scan_out\[$chain\]"]
             set old [$scan_out getNet]

@@ -13,6 +13,18 @@ from collections import defaultdict
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
+# Frozen outline of release 1.1, in database units
+FROZEN_DIE = (0, 0, 2203200, 1477980)
+FROZEN_CORE = (10080, 11340, 2193120, 1466640)
+
+# Spare group rows, lower first, as the floorplan sets them
+SPARE_ROWS = [
+    ["u_flop", "u_tie_low0", "u_tie_low1", "u_tie_high", "u_inv0", "u_inv1", "u_nand0", "u_nand1"],
+    ["u_nor0", "u_nor1", "u_aoi", "u_oai", "u_mux", "u_xor", "u_buffer", "u_delay"],
+]
+SPARE_NAME = re.compile(r"^g_spare\[(\d+)\]\.u_group\.(\w+)$")
+SPARE_MAX_DISTANCE = 200.0
+
 # Macro roles: master, instance pattern, edge orientation
 SRAMS = {
     "buffer A": ("RM_IHPSG13_1P_256x48_c2_bm_bist", r"u_burst_buffer\.u_half0\.", "N"),
@@ -71,7 +83,7 @@ def read_def(path):
     """Die, rows, components, pins, blockages, special shapes and net connections of a DEF."""
     design = {
         "units": 1000.0, "die": None, "rows": [], "components": {}, "pins": {},
-        "blockages": [], "special_layers": set(), "nets": {},
+        "blockages": [], "special_layers": set(), "nets": {}, "row_orients": [],
     }
     opener = gzip.open if path.endswith(".gz") else open
     with opener(path, "rt") as handle:
@@ -79,9 +91,10 @@ def read_def(path):
     design["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) for value in die.groups())
-    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups())
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in match.groups()[:2] + match.groups()[3:])
         design["rows"].append((x, y, x + count_x * step_x, y + max(count_y * step_y, 3780)))
+        design["row_orients"].append(match.group(3))
 
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
     for entry in section.split(";"):
@@ -261,6 +274,149 @@ def check_utilization(design, sizes, settings, core, checker):
     checker.check(abs(aspect - wanted) <= 0.02, f"core aspect {aspect:.3f}, target {wanted:g}")
 
 
+def check_outline(design, core, checker, label):
+    units = design["units"]
+    frozen_core = tuple(value / units for value in FROZEN_CORE)
+    checker.check(design["die"] == FROZEN_DIE,
+                  f"{label} die {' '.join(str(value) for value in design['die'])}, frozen {' '.join(str(value) for value in FROZEN_DIE)}")
+    checker.check(all(abs(a - b) < 1e-6 for a, b in zip(core, frozen_core)),
+                  f"{label} core {' '.join(f'{value:.2f}' for value in core)}, frozen {' '.join(f'{value:.2f}' for value in frozen_core)}")
+
+
+def spare_count():
+    with open(os.path.join(ROOT, "rtl", "monteria_eq.sv")) as handle:
+        match = re.search(r"localparam\s+int\s+SPARE_GROUPS\s*=\s*(\d+)", handle.read())
+    return int(match.group(1)) if match else None
+
+
+def spare_groups(design):
+    groups = defaultdict(dict)
+    for name, item in design["components"].items():
+        match = SPARE_NAME.match(name.replace("\\", ""))
+        if match:
+            groups[int(match.group(1))][match.group(2)] = item
+    return groups
+
+
+def spare_places(design, settings, sizes):
+    """The places that the floorplan's rule gives, from the DEF's own SRAMs, blockages and rows."""
+    sys.path.insert(0, os.path.join(ROOT, "scripts"))
+    from spare_grid import grid_places, gap_place
+
+    units = design["units"]
+    keepouts = []
+    for role, (master, pattern, _) in SRAMS.items():
+        for name, item in design["components"].items():
+            if item["master"] == master and re.match(pattern, name.replace("\\", "")):
+                width, height = sizes[master]
+                halo = item["halo"] or (0, 0, 0, 0)
+                keepouts.append((item["x"] - halo[0], item["y"] - halo[1],
+                                 item["x"] + round(width * units) + halo[2], item["y"] + round(height * units) + halo[3]))
+    for _, box in design["blockages"]:
+        keepouts.append(box)
+    core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+            max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
+    member_master = {
+        "u_flop": "sg13g2_sdfrbp_1", "u_tie_low0": "sg13g2_tielo", "u_tie_low1": "sg13g2_tielo",
+        "u_tie_high": "sg13g2_tiehi", "u_inv0": "sg13g2_inv_2", "u_inv1": "sg13g2_inv_2",
+        "u_nand0": "sg13g2_nand2_2", "u_nand1": "sg13g2_nand2_2", "u_nor0": "sg13g2_nor2_2",
+        "u_nor1": "sg13g2_nor2_2", "u_aoi": "sg13g2_a21oi_2", "u_oai": "sg13g2_o21ai_1",
+        "u_mux": "sg13g2_mux2_2", "u_xor": "sg13g2_xor2_1", "u_buffer": "sg13g2_buf_4",
+        "u_delay": "sg13g2_dlygate4sd3_1",
+    }
+    width = max(sum(round(sizes[member_master[member]][0] * units) for member in row) for row in SPARE_ROWS)
+    site = round(0.48 * units)
+    row = round(3.78 * units)
+    size = (width, 2 * row)
+    pitch = round(float(settings["spare_pitch"]) * units)
+    deep = round(float(settings["spare_depth"]) * units)
+    places = grid_places(core, keepouts, size, site, row, pitch, deep)
+    places.append(gap_place(core, (keepouts[1][2], keepouts[3][0]), size, site, row))
+    return places, size, keepouts, core
+
+
+def check_spares(design, settings, sizes, checker, label):
+    """Group count, fixed cells on the computed places, on rows, clear of keep-outs and of each other."""
+    units = design["units"]
+    groups = spare_groups(design)
+    wanted = spare_count()
+    checker.check(wanted is not None and len(groups) == wanted, f"{label}: {len(groups)} spare groups, SPARE_GROUPS {wanted}")
+    places, size, keepouts, core = spare_places(design, settings, sizes)
+    checker.check(len(places) == len(groups), f"{label}: {len(places)} grid places for {len(groups)} spare groups")
+
+    rows = {}
+    for box, orient in zip(design["rows"], design["row_orients"]):
+        rows.setdefault(box[1], []).append((box[0], box[2], orient))
+    moved, loose, off_row, blocked = [], [], [], []
+    boxes = []
+    for index in sorted(groups):
+        members = groups[index]
+        cells = list(members.values())
+        corner = (min(item["x"] for item in cells), min(item["y"] for item in cells))
+        if index >= len(places) or corner != places[index]:
+            moved.append(f"{index} at {corner[0] / units:.2f} {corner[1] / units:.2f}")
+        if len(members) != 16 or any(item["status"] not in ("FIXED", "FIRM") for item in cells):
+            loose.append(str(index))
+        box = (corner[0], corner[1], corner[0] + size[0], corner[1] + size[1])
+        boxes.append((index, box))
+        for name, item in members.items():
+            width, height = sizes[item["master"]]
+            right = item["x"] + round(width * units)
+            spans = rows.get(item["y"], [])
+            if not any(x0 <= item["x"] and right <= x1 and (item["x"] - x0) % 480 == 0 and orient == item["orient"]
+                       for x0, x1, orient in spans):
+                off_row.append(f"{index}.{name}")
+            if right > box[2] or item["y"] + round(height * units) > box[3]:
+                off_row.append(f"{index}.{name} outside its group")
+        for keepout in keepouts:
+            if box[0] < keepout[2] and keepout[0] < box[2] and box[1] < keepout[3] and keepout[1] < box[3]:
+                blocked.append(str(index))
+        if not (core[0] <= box[0] and box[2] <= core[2] and core[1] <= box[1] and box[3] <= core[3]):
+            blocked.append(f"{index} outside the core")
+    overlaps = []
+    for position, (index, box) in enumerate(boxes):
+        for other, other_box in boxes[position + 1:]:
+            if box[0] < other_box[2] and other_box[0] < box[2] and box[1] < other_box[3] and other_box[1] < box[3]:
+                overlaps.append(f"{index}/{other}")
+    checker.check(not moved, f"{label}: every spare group on its grid place" + ("" if not moved else ": " + ", ".join(moved[:6])))
+    checker.check(not loose, f"{label}: every spare group whole and fixed" + ("" if not loose else ": " + ", ".join(loose[:6])))
+    checker.check(not off_row, f"{label}: spare cells on sites and rows in row orientation" + ("" if not off_row else ": " + ", ".join(off_row[:6])))
+    checker.check(not blocked and not overlaps, f"{label}: spare groups clear of SRAMs, halos, blockages and each other" +
+                  ("" if not blocked + overlaps else ": " + ", ".join((blocked + overlaps)[:6])))
+    return [box for _, box in boxes]
+
+
+def check_spare_reach(design, sizes, boxes, checker):
+    """Largest Manhattan distance from a placed standard cell to the nearest spare group."""
+    import numpy
+
+    units = design["units"]
+    names, centers = [], []
+    for name, item in design["components"].items():
+        if item["status"] == "UNPLACED" or SPARE_NAME.match(name.replace("\\", "")):
+            continue
+        if item["master"] not in sizes or item["master"].startswith("RM_"):
+            continue
+        width, height = sizes[item["master"]]
+        names.append(name)
+        centers.append((item["x"] / units + width / 2, item["y"] / units + height / 2))
+    if not boxes or not centers:
+        checker.check(False, "spare reach: no groups or no placed cells")
+        return
+    groups = numpy.array(boxes, dtype=float) / units
+    points = numpy.array(centers)
+    worst = numpy.zeros(len(points))
+    for start in range(0, len(points), 20000):
+        chunk = points[start:start + 20000, None, :]
+        dx = numpy.maximum(numpy.maximum(groups[None, :, 0] - chunk[..., 0], chunk[..., 0] - groups[None, :, 2]), 0)
+        dy = numpy.maximum(numpy.maximum(groups[None, :, 1] - chunk[..., 1], chunk[..., 1] - groups[None, :, 3]), 0)
+        worst[start:start + 20000] = (dx + dy).min(axis=1)
+    farthest = int(worst.argmax())
+    checker.check(worst[farthest] <= SPARE_MAX_DISTANCE,
+                  f"largest distance from a cell to a spare group {worst[farthest]:.1f} um ({names[farthest]}), "
+                  f"at most {SPARE_MAX_DISTANCE:g}, over {len(points)} cells")
+
+
 def trace_chains(design, checker, settings):
     """Follow each scan_in pin through buffers, hold delay cells and scan flops to a scan_out pin."""
     driven_by = {}
@@ -339,11 +495,17 @@ def main():
     core = check_floorplan(design, settings, sizes, checker, "floorplan")
     if core:
         check_utilization(design, sizes, settings, core, checker)
+        check_outline(design, core, checker, "floorplan")
+        check_spares(design, settings, sizes, checker, "floorplan")
 
     if args.placed:
         print(f"check: reading {args.placed}")
         placed = read_def(args.placed)
-        check_floorplan(placed, settings, sizes, checker, "placement")
+        placed_core = check_floorplan(placed, settings, sizes, checker, "placement")
+        if placed_core:
+            check_outline(placed, placed_core, checker, "placement")
+            boxes = check_spares(placed, settings, sizes, checker, "placement")
+            check_spare_reach(placed, sizes, boxes, checker)
         trace_chains(placed, checker, settings)
 
     if checker.misses:
