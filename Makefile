@@ -30,7 +30,7 @@ ORFS := $(call orfs,$(ORFS_WORK),$(RTL_FILES))
 SYNTH_INPUTS := $(RTL_FILES) flow/config.mk
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl scripts/spare_grid.py scripts/check_spares.py $(SDC)
 PLACE_INPUTS := $(BUILD)/2_floorplan.def flow/setup.tcl flow/place.tcl flow/scan.tcl $(SDC)
-CHECK_INPUTS := $(BUILD)/2_floorplan.def $(BUILD)/3_place.def scripts/check_floorplan.py scripts/check_spares.py scripts/spare_grid.py flow/setup.tcl flow/check.tcl flow/image.py $(SDC)
+CHECK_INPUTS := $(BUILD)/2_floorplan.def $(BUILD)/3_place.def scripts/check_floorplan.py scripts/check_spares.py scripts/spare_grid.py scripts/spare_list.py flow/setup.tcl flow/check.tcl flow/image.py $(SDC)
 CTS_INPUTS := $(BUILD)/3_place.odb flow/setup.tcl flow/post_place.tcl flow/cts.tcl $(SDC)
 ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/setup.tcl flow/post_place.tcl flow/route.tcl $(SDC)
 DROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/setup.tcl flow/post_place.tcl flow/trunk_wires.tcl flow/trunk_route.tcl flow/droute.tcl
@@ -119,6 +119,7 @@ $(BUILD)/3_place.checked: $(STAMPS)/check.sha
 	done
 	python3 scripts/check_spares.py --netlist $(BUILD)/1_synth.v --def $(BUILD)/3_place.def 2>&1 | tee $(LOGS)/3_check_spares.log
 	python3 scripts/check_floorplan.py $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def 2>&1 | tee $(LOGS)/3_check_floorplan.log
+	python3 scripts/spare_list.py $(BUILD)/3_place.def $(REPORTS)/3_spare_list.tsv
 	klayout -zz -r flow/image.py -rd layout=$(BUILD)/3_place.def -rd png=$(REPORTS)/3_place.png
 	touch $@
 

@@ -66,7 +66,7 @@ def main():
             free = [pin for pin in master_pins[item["master"]] if pin not in connected]
             free_total += len(free)
             rows.append(["cell", index, member, item["master"], f"{item['x'] / units:.2f}", f"{item['y'] / units:.2f}",
-                         item["orient"], ",".join(free) or "-", ",".join(f"{pin}={net}" for pin, net in sorted(connected.items())) or "-"])
+                         item["orient"], ",".join(free) or "-", ",".join(f"{pin}={net}".replace("\\", "") for pin, net in sorted(connected.items())) or "-"])
             if item["master"] in ("sg13g2_tielo", "sg13g2_tiehi"):
                 for pin, net in connected.items():
                     tie_nets[net] = member

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan and netlist faults for the spare and floorplan checks
 
-    python3 tests/cases/spare_bad/generate.py build/flow/2_floorplan.def build/flow/1_synth.v
+    python3 tests/cases/spare_bad/generate.py build/flow/2_floorplan.def build/flow/1_synth.v [build/flow/3_place.def]
 """
 
 import gzip
@@ -17,6 +17,7 @@ MOVE_X = 20160
 OTHER_DIE = "DIEAREA ( 0 0 ) ( 2208960 1481760 ) ;"
 CELL_MISSING = (3, "u_xor")
 TIE_OVERLOADED = (9, "u_inv1")
+FAR_PLACE = (300000, 20460)
 
 
 def prune(text):
@@ -89,6 +90,18 @@ def spare_netlist(text):
     return "module monteria_eq ();\n" + "".join(kept) + "endmodule\n"
 
 
+def far_cell(text):
+    """SRAMs, spare groups and two placed cells of a placed DEF, one of them moved onto buffer B, far from every group."""
+    section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    entries = re.findall(r"^    - .*?;\n", section.group(1), re.M | re.S)
+    kept = [entry for entry in entries if " RM_IHPSG13" in entry or "g_spare" in entry]
+    others = [entry for entry in entries if entry not in kept and "+ PLACED" in entry][:2]
+    others[1] = re.sub(r"\( -?\d+ -?\d+ \)", f"( {FAR_PLACE[0]} {FAR_PLACE[1]} )", others[1])
+    kept += others
+    components = f"COMPONENTS {len(kept)} ;\n" + "".join(kept) + "END COMPONENTS"
+    return text[:section.start()] + components + text[section.end():]
+
+
 def write(path, text):
     with gzip.GzipFile(path, "wb", mtime=0) as handle:
         handle.write(text.encode())
@@ -97,6 +110,9 @@ def write(path, text):
 
 def main():
     floorplan, netlist = sys.argv[1:3]
+    if len(sys.argv) > 3:
+        with open(sys.argv[3]) as handle:
+            write(os.path.join(HERE, "far_cell.def.gz"), far_cell(prune(handle.read())))
     with open(floorplan) as handle:
         text = prune(handle.read())
     write(os.path.join(HERE, "moved_group.def.gz"), move_group(text))
