@@ -117,7 +117,7 @@ $(BUILD)/3_place.checked: $(STAMPS)/check.sha
 	for mode in func shift; do \
 		SIGNOFF_MODE=$$mode CHECK_ODB=$(BUILD)/3_place.odb $(OPENROAD) flow/check.tcl 2>&1 | tee $(LOGS)/3_check_$$mode.log; \
 	done
-	python3 scripts/check_spares.py --netlist $(BUILD)/1_synth.v --def $(BUILD)/3_place.def 2>&1 | tee $(LOGS)/3_check_spares.log
+	python3 scripts/check_spares.py --netlist $(BUILD)/1_synth.v --def $(BUILD)/3_place.def --repaired 2>&1 | tee $(LOGS)/3_check_spares.log
 	python3 scripts/check_floorplan.py $(BUILD)/2_floorplan.def --placed $(BUILD)/3_place.def 2>&1 | tee $(LOGS)/3_check_floorplan.log
 	python3 scripts/spare_list.py $(BUILD)/3_place.def $(REPORTS)/3_spare_list.tsv
 	klayout -zz -r flow/image.py -rd layout=$(BUILD)/3_place.def -rd png=$(REPORTS)/3_place.png

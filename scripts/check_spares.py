@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Spare group check
 
-    python3 scripts/check_spares.py [--netlist build/flow/1_synth.v] [--def build/flow/2_floorplan.def]
+    python3 scripts/check_spares.py [--netlist build/flow/1_synth.v] [--def build/flow/2_floorplan.def [--repaired]]
 """
 
 import argparse
@@ -75,7 +75,7 @@ def def_cells(path):
     return cells
 
 
-def check_groups(cells, wanted, checker, label):
+def check_groups(cells, wanted, checker, label, repaired=False):
     loads = defaultdict(int)
     for master, pins in cells.values():
         for pin, net in pins.items():
@@ -145,6 +145,9 @@ def check_groups(cells, wanted, checker, label):
         print(f"        {problem}")
     checker.check(whole == len(groups) == wanted, f"{whole} whole groups of {len(groups)}, SPARE_GROUPS {wanted}")
     checker.check(clock_nets == {"clk"}, f"spare flops clocked by {', '.join(sorted(map(str, clock_nets))) or 'nothing'}")
+    if repaired:
+        print("        reset and scan enable of the spare flops not judged here: repair buffers both nets")
+        return
     checker.check(len(reset_nets) == 1 and None not in reset_nets,
                   f"spare flops reset by {', '.join(sorted(map(str, reset_nets))) or 'nothing'}")
     checker.check(enable_nets == {"scan_en"}, f"spare flops enabled by {', '.join(sorted(map(str, enable_nets))) or 'nothing'}")
@@ -154,6 +157,7 @@ def main():
     parser = argparse.ArgumentParser(description="Spare group check")
     parser.add_argument("--netlist", help="synthesized netlist")
     parser.add_argument("--def", dest="layout", help="floorplan or later DEF")
+    parser.add_argument("--repaired", action="store_true", help="the DEF is from after design repair")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl", "monteria_eq.sv"))
     args = parser.parse_args()
 
@@ -169,7 +173,7 @@ def main():
         check_groups(read_netlist(args.netlist), wanted, checker, "netlist")
     if args.layout:
         print(f"check: reading {args.layout}")
-        check_groups(def_cells(args.layout), wanted, checker, "layout")
+        check_groups(def_cells(args.layout), wanted, checker, "layout", args.repaired)
 
     if checker.misses:
         print(f"check: FAILED, {checker.misses} misses")
