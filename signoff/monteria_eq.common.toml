@@ -136,3 +136,17 @@ scheme = "other"
 from = ["presetn", "rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so scan controls the resets"
+
+# spare cell groups: their only function is metal-only repair after tape-out
+[[allow]]
+what = "constant_output"
+names = ["g_spare*"]
+reason = "spare gates for metal-only repair have every input on the group's tie nets and open outputs, and the spare flip-flop's D is tied low, until a fix rewires them"
+
+[[coverage.exclude]]
+module = "eq_spare_group"
+reason = "kit cells kept for metal-only repair, with tied inputs and open outputs, so no signal in the group toggles"
+
+[[mutants.keep]]
+module = "eq_spare_group"
+reason = "kit cells kept for metal-only repair; a change inside a group reaches no output until a metal fix uses the group"
