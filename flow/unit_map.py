@@ -35,6 +35,7 @@ if die is None or not macros or not cells:
 print("unit map: %d cells and %d macros read" % (len(cells), len(macros)))
 
 NEUTRAL = "top level and clock tree"
+SPARE = "spare groups"
 
 
 def unit_of(name):
@@ -50,7 +51,10 @@ how = collections.Counter()
 unit = {}
 for index, cell in enumerate(cells):
     name = cell["name"]
-    if name.startswith(("clkbuf_", "clkload")) or name.endswith("_gate") or cell["master"].startswith("sg13g2_slgcp"):
+    if name.startswith("g_spare"):
+        unit[index] = SPARE
+        how["spare"] += 1
+    elif name.startswith(("clkbuf_", "clkload")) or name.endswith("_gate") or cell["master"].startswith("sg13g2_slgcp"):
         unit[index] = NEUTRAL
         how["clock tree"] += 1
     elif name.startswith(("input", "output")):
@@ -86,7 +90,7 @@ while True:
     for index in range(len(cells)):
         if index in unit:
             continue
-        votes = collections.Counter(unit[other] for other in neighbours[index] if other in unit and unit[other] != NEUTRAL)
+        votes = collections.Counter(unit[other] for other in neighbours[index] if other in unit and unit[other] not in (NEUTRAL, SPARE))
         if votes:
             found[index] = min(votes.items(), key=lambda item: (-item[1], item[0]))[0]
     if not found:
@@ -100,7 +104,7 @@ print("unit map: units by own name %d, output net %d, neighbours %d in %d rounds
 
 # Order the units by cell count
 counts = collections.Counter(unit.get(index, NEUTRAL) for index in range(len(cells)))
-units = sorted((name for name in counts if name != NEUTRAL), key=lambda name: (-counts[name], name))
+units = sorted((name for name in counts if name not in (NEUTRAL, SPARE)), key=lambda name: (-counts[name], name))
 palette = [
     0xe6194b, 0x3cb44b, 0x4363d8, 0xf58231, 0x911eb4, 0x42d4f4, 0xf032e6, 0xbfef45,
     0x9a6324, 0x800000, 0x469990, 0x000075, 0xffe119, 0xaaffc3, 0x808000, 0xfabed4,
@@ -110,6 +114,9 @@ if len(units) > len(palette):
     raise RuntimeError("unit map: %d units and only %d colours" % (len(units), len(palette)))
 colours = dict(zip(units, palette))
 colours[NEUTRAL] = 0xa0a0a0
+colours[SPARE] = 0x000000
+if counts[SPARE]:
+    units.append(SPARE)
 for name in units + [NEUTRAL]:
     print("unit map: %-24s %6d cells" % (name, counts[name]))
 
@@ -135,6 +142,13 @@ for name, values in macros:
     top.shapes(macro_layer).insert(box(values))
 for index, cell in enumerate(cells):
     top.shapes(layers[unit.get(index, NEUTRAL)]).insert(box(cell["box"]))
+
+# Draw each spare cell 6 um larger, so the small groups show at the picture's scale
+if counts[SPARE]:
+    for index, cell in enumerate(cells):
+        if unit.get(index) == SPARE:
+            x1, y1, x2, y2 = cell["box"]
+            top.shapes(layers[SPARE]).insert(box([x1 - 6, y1 - 6, x2 + 6, y2 + 6]))
 
 # Write the text as polygons, so that its size follows the layout
 generator = pya.TextGenerator.default_generator()
