@@ -239,3 +239,93 @@ for each row.
        starts.
      - ECO trial record (run ``eco1t``); the one-commit clean build is still
        open (README).
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (ECO 1 taken into the RTL, the high-fanout control
+registers and spare cells) was read once before the work started, against the
+statement of work, the flow scripts and run records, the cell Liberty and the
+sign-off command's help. The plan was changed for each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Spare cells with open outputs are deleted by synthesis unless they
+       carry ``keep``. Buffer removal without a list removes the spare
+       buffers and delay cells, and tie repair gives each tied pin its own
+       tie cell, so no whole group would survive.
+     - serious
+     - Every cell of ``eq_spare_group`` carries ``keep``. The floorplan passes
+       buffer removal an explicit list without the spare cells, and takes the
+       spare tie cells off their nets while tie repair runs.
+     - ``scripts/check_spares.py`` after the floorplan and in the place check
+       (whole groups in ``1_synth.v`` and in the floorplan database, tie loads
+       at most 8), seen to fail on ``tests/cases/spare_bad/spare_cells.v.gz``
+       (CI step ``spare-check-catches-broken-group``).
+   * - F2
+     - The floorplan sized the core from the cell area at 52%, with about
+       3,000 um2 of headroom before the core grows by a row, the die passes
+       its limit and the pins move.
+     - serious
+     - The frozen core and die are set directly, and the plan records 52% as
+       their origin.
+     - ``scripts/check_floorplan.py`` holds the die and core to the frozen
+       outline (CI step ``floorplan-check-catches-other-die``); sign-off's die
+       goal; the built abstract compared with ``views/monteria_eq.lef``.
+   * - F3
+     - The plan's group size, count and distance figures were wrong.
+     - serious
+     - Shared ties, a 160 um grid with points on a macro or its halo moved
+       out and points deeper than 40 um inside a keep-out dropped, one group
+       in the south pin gap, and a bound of 200 um from any cell to a group.
+       This gives 115 groups (126 grid points, 11 dropped), not about 105.
+     - ``scripts/check_floorplan.py``: group count, fixed places, rows and
+       keep-outs, and the largest distance from a placed cell to a group (CI
+       steps ``floorplan-check-catches-moved-spare`` and
+       ``floorplan-check-catches-far-cell``).
+   * - F4
+     - ``irq_set_counters`` ran only through ECO 1's own bench settings, so
+       dropping them would leave ``IRQ_SET`` untested while coverage passed.
+     - serious
+     - ``design.json`` is part of the port: the ``regs`` run also runs
+       ``irq_set_counters``, and the model key names the block model.
+     - Sign-off's bench on the release 2.0 sources (run name
+       ``test=regs,irq_set_counters``); mutants over the register block.
+   * - F5
+     - The setup target rested on the tap-turn select alone, while
+       ``u_burst_ctrl.fit_half`` had been worst at global route in release
+       1.0, and a new placement moves every cell.
+     - serious
+     - Every register net of over 64 loads within 0.3 ns of the worst slack
+       at placement is restructured; the listing found a third, the trellis
+       lane half select. The routed ECO stays as the repair of what remains.
+     - ``scripts/high_fanout.tcl`` in the place check; the release build's
+       stage table of setup against ``r11`` (release record).
+   * - F6
+     - ``ID`` would still read release 1.2's version.
+     - minor
+     - ``ID`` reads 0x4D51_0200.
+     - Bench read of ``ID`` in the ``regs`` run; the unit bench of the APB
+       bridge.
+   * - F7
+     - A metal-only fix cannot add a hold delay cell, and SRAM inputs needed
+       0.35 to 0.65 ns of hold padding at fast.
+     - minor
+     - One ``sg13g2_dlygate4sd3_1`` in each group.
+     - ``scripts/check_spares.py`` (a group with a cell missing fails).
+   * - F8
+     - Spare cells serve no function in the sense of the bench, yet sign-off's
+       size check counts them among its logic cells.
+     - minor
+     - Their function is metal-only repair. The README gives them apart from
+       the planned size, and the structure, coverage and mutant settings list
+       them with that reason.
+     - README targets table; ``signoff/monteria_eq.common.toml``.
