@@ -143,10 +143,6 @@ what = "constant_output"
 names = ["g_spare*"]
 reason = "spare gates for metal-only repair have every input on the group's tie nets and open outputs, and the spare flip-flop's D is tied low, until a fix rewires them"
 
-[[coverage.exclude]]
-module = "eq_spare_group"
-reason = "kit cells kept for metal-only repair, with tied inputs and open outputs, so no signal in the group toggles"
-
-[[mutants.keep]]
-module = "eq_spare_group"
-reason = "kit cells kept for metal-only repair; a change inside a group reaches no output until a metal fix uses the group"
+# Neither coverage nor mutants see inside eq_spare_group: the coverage check counts no point in
+# it and the mutant check's design holds no instance of it, since the group has no output. An
+# exclusion or keep entry would match nothing and fail (run trial_function), so there is none.
