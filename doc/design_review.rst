@@ -325,7 +325,10 @@ sign-off command's help. The plan was changed for each row.
      - Spare cells serve no function in the sense of the bench, yet sign-off's
        size check counts them among its logic cells.
      - minor
-     - Their function is metal-only repair. The README gives them apart from
-       the planned size, and the structure, coverage and mutant settings list
-       them with that reason.
-     - README targets table; ``signoff/monteria_eq.common.toml``.
+     - Their function is metal-only repair, and the README gives them apart
+       from the planned size. The plan also asked for entries in the
+       structure, coverage and mutant settings, but sign-off finds nothing in
+       a group for any of the three, and each entry failed as matching
+       nothing, so the settings only say why there is none.
+     - README targets table; ``signoff/monteria_eq.common.toml``; trial runs
+       ``trial_structure`` and ``trial_function``.

@@ -539,6 +539,7 @@ A metal-only fix changes wires and vias alone:
   routing layer between the old driver and the loads that move to the spare.
 
 Sign-off counts the spare cells among its logic cells. Their only function is
-metal-only repair, so the structure settings allow their constant and open
-outputs and the coverage and mutant settings leave ``eq_spare_group`` out with
-that reason.
+metal-only repair. Sign-off's structure check finds nothing in them, its
+coverage check counts no point in ``eq_spare_group`` and its mutant check's
+design holds no instance of it, because a group has no output, so the sign-off
+settings need no entry for them (an entry that matches nothing fails).

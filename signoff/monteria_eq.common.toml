@@ -137,12 +137,7 @@ from = ["presetn", "rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so scan controls the resets"
 
-# spare cell groups: their only function is metal-only repair after tape-out
-[[allow]]
-what = "constant_output"
-names = ["g_spare*"]
-reason = "spare gates for metal-only repair have every input on the group's tie nets and open outputs, and the spare flip-flop's D is tied low, until a fix rewires them"
-
-# Neither coverage nor mutants see inside eq_spare_group: the coverage check counts no point in
-# it and the mutant check's design holds no instance of it, since the group has no output. An
-# exclusion or keep entry would match nothing and fail (run trial_function), so there is none.
+# Spare cell groups (metal-only repair) need no entry here. The structure check finds nothing
+# in them, the coverage check counts no point in them and the mutant check's design holds no
+# instance of them, since a group has no output. An allowance, exclusion or keep entry for them
+# matched nothing and failed its check (runs trial_structure and trial_function), so there is none.
