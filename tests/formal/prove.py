@@ -13,6 +13,25 @@ import time
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HERE = os.path.join(ROOT, "tests", "formal")
 
+# eq_trellis survivor update, its first-update clear and destination writes
+TRELLIS_CLEAR = """\
+          if (token_first[8]) begin
+            pointer[b] <= 3'd0;
+            field[b] <= 16'd0;
+          end
+"""
+TRELLIS_WRITES = """\
+          for (int g = 0; g < GROUPS; g++) begin
+            if (token_group[8][g] && token_dest[8][3 * g +: 3] == 3'(b)) begin
+              pm_next[b] <= survivor_metric[g];
+              valid_next[b] <= 1'b1;
+              hist_next[b] <= {survivor_history[g], survivor[g]};
+              pointer[b] <= survivor[g];
+              field[b] <= acs_field[g];
+            end
+          end
+"""
+
 # Each proof builds a miter of an original unit and its mutant and asks ABC
 # whether the miter's output can rise. A control is a change that does reach
 # an output, so its proof must end with a counterexample.
@@ -91,6 +110,29 @@ PROOFS = [
         "change": "control: the gate enable without start",
         "edits": {},
         "enable": "gate_enable_late",
+        "expect": "failed",
+    },
+    {
+        "name": "trellis_token_first",
+        "miter": "trellis_miter",
+        "change": "first-update token of the survivor stage stuck at 0 (token_first[8]), so pointers and fields of states a step leaves invalid keep old values",
+        "edits": {
+            "eq_trellis.sv": [
+                ("        token_dest[8] <= '0;\n      end\n",
+                 "        token_dest[8] <= '0;\n      end\n      token_first[8] <= 1'b0;\n"),
+            ],
+        },
+        "expect": "proved",
+    },
+    {
+        "name": "trellis_control",
+        "miter": "trellis_miter",
+        "change": "control: the first-update clear after the destination writes, so it overwrites the step's first pointer and field",
+        "edits": {
+            "eq_trellis.sv": [
+                (TRELLIS_CLEAR + TRELLIS_WRITES, TRELLIS_WRITES + TRELLIS_CLEAR),
+            ],
+        },
         "expect": "failed",
     },
 ]
