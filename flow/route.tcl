@@ -16,6 +16,29 @@ foreach {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Give each clock gate a diode beside its clock pin before any routing. The trunks reach
+# these pins by via stacks from long Metal4 runs, and in r20 a repair diode placed rows
+# away joined through Metal5 and left a Metal4 ratio of 254 at the fit gate's pin.
+step "Put a diode beside each clock gate"
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set gate_diodes 0
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set diode [odb::dbInst_create $block $diode_master clock_gate_diode_$gate_diodes]
+    set box [$gate getBBox]
+    $diode setOrient [$gate getOrient]
+    $diode setLocation [$box xMax] [$box yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [[$gate findITerm CLK] getNet]
+    incr gate_diodes
+}
+detailed_placement
+global_connect
+puts "$gate_diodes clock gate diodes placed"
+
 step "Route globally"
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_congestion.rpt -verbose
@@ -40,6 +63,14 @@ step "Repair design after hold and antenna repair"
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 update_global_route $report_dir/5_congestion_final.rpt
+
+# Repair setup once more, since the buffers of this design repair go in without timing: in
+# r20 a diode on a 600 um control net led to a four-buffer chain there and -1.098 ns
+step "Repair setup and hold after design repair"
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 200
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+update_global_route $report_dir/5_congestion_final_timing.rpt
 check_antennas -report_file $report_dir/5_1_antenna.rpt
 check_placement -verbose -report_file_name $report_dir/5_check_placement.rpt
 
