@@ -307,8 +307,8 @@ sign-off command's help. The plan was changed for each row.
      - Every register net of over 64 loads within 0.3 ns of the worst slack
        at placement is restructured; the listing found a third, the trellis
        lane half select. The routed ECO stays as the repair of what remains.
-     - ``scripts/high_fanout.tcl`` in the place check; the release build's
-       stage table of setup against ``r11`` (release record).
+     - ``scripts/high_fanout.tcl`` in the place check; the stage tables of
+       runs ``r20`` and ``t20b`` against ``r11`` (run record ``r20``).
    * - F6
      - ``ID`` would still read release 1.2's version.
      - minor

@@ -379,3 +379,66 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - not run
      - not run
      - ``hfo.rst``
+   * - clkres
+     - ``443f99b``, r11's final database
+     - own clock-tree report against sign-off's clocks check
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - ``clock_residual.rst``
+   * - trial_function
+     - ``3380439``, release 2.0 sources
+     - ``signoff run --only lock,design,bench,coverage,mutants`` (failed on
+       the spare entries only)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - ``r20.rst``
+   * - t20
+     - ``256efce`` (global route with ``flow/route.tcl`` of ``5022386``
+       without the gate diodes)
+     - ``make place``, ``make cts``, ``make route``
+     - -0.400 placed, +0.080 tree, +0.100 global route
+     - -2.3, 0.0, 0.0
+     - +0.100
+     - 0
+     - not run
+     - 1,344,908 (placed)
+     - ``r20.rst``
+   * - trial_structure, trial_equiv
+     - ``256efce``, t20's placed database
+     - ``signoff run --only structure,crossings`` and ``equiv,gatesim``
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - ``r20.rst``
+   * - r20
+     - ``5e4ddf1``, clean clone, empty folder
+     - ``make signoff``, stopped in the trunk stage (antenna)
+     - -0.400 placed, +0.080 tree, -1.098 global route
+     - -2.3, 0.0, -10.7
+     - +0.100
+     - 0
+     - not run
+     - 1,344,908 (placed)
+     - ``r20.rst``
+   * - t20b
+     - ``5022386`` from t20's clock tree
+     - ``make droute``, first routed ECO margin check (the ECO and finish
+       still running at the landing)
+     - +0.100 global route, +0.128 detailed route (shift +0.409)
+     - 0.0, 0.000
+     - +0.051 (fast, detailed route)
+     - 0
+     - 0 (router)
+     - not kept
+     - ``r20.rst``

@@ -239,7 +239,7 @@ Open:
   empty folder at ``b20b56f`` (``r11``), and the ECO was added in that folder
   at ``caf3b9d`` (``r12``), so the two ran at two commits; one such build
   takes about three and a half hours here (``r11`` 155 minutes, ``r12`` 84
-minutes).
+  minutes).
 - The bench cannot see in which ``clk`` cycle an access is served, so the
   same-cycle sweeps of ``irq_set_counters`` prove that no event is lost or
   counted twice, not the exact cycle; the ``ORPHAN`` clear and the

@@ -27,7 +27,8 @@ Release 2.0
 -----------
 
 Release 2.0 opens the freeze for three reasons, and each RTL change below
-names its own. The RTL is frozen again at the release 2.0 commit.
+names its own. The RTL is frozen again at ``5e4ddf1``, the commit of the
+release 2.0 build ``r20``.
 
 .. list-table::
    :header-rows: 1
