@@ -225,9 +225,12 @@ The worst func path now runs from ``u_trellis.survivor_history[11]`` to
 ``u_trellis.g_acs[0].u_feedback.pair[83]`` and the worst shift path from
 ``rst_n`` into a lane's ``half_sum[22]`` (``r20/t20b_route_timing.txt``). The
 routed ECO is left to repair the three slew misses. Global route had no
-overflow, and detailed routing ended with no router violation. The ECO,
-finish and sign-off of ``t20b`` were still running when this record was
-written.
+overflow, and detailed routing ended with no router violation. After the
+routed ECO's first round the margin check read the same setup and hold and a
+worst slew of 0.995 ns with no slew or capacitance miss (within the limit of
+1.0 ns, not yet within the ECO's own slew margin, so a second round started).
+The rest of the ECO, finish, views and sign-off of ``t20b`` were still running
+when this record was written and are not recorded.
 
 
 High-fanout registers before and after
