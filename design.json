@@ -51,6 +51,7 @@
       "+test=phasecorr",
       "+test=reuse",
       "+test=regs,irq_set_counters",
+      "+test=status_handover",
       "+test=stress +seed=2"
     ]
   },

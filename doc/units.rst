@@ -212,7 +212,10 @@ Soft output
 -----------
 
 ``eq_soft_out`` takes ``region_done, region_id, region_slot[2:0]``, gives
-``region_free[1:0]``, reads the soft memory through ``soft_re,
+``region_free[1:0]`` (a region is taken from its ``region_done`` pulse, the
+cycle in which the traceback's ``busy`` falls, until its last beat is
+accepted, so that ``STATUS`` shows the traceback or the region in every
+cycle between), reads the soft memory through ``soft_re,
 soft_raddr[7:0], soft_grant, soft_rdata[31:0]`` (a read is taken only with
 ``soft_grant`` high, which is low in a cycle with a traceback write; latency
 3), drives the soft stream and pulses ``ev_done`` when a burst's last beat is

@@ -70,7 +70,10 @@ module eq_soft_out (
     end
   end
 
-  assign region_free = ~region_full;
+  // A region counts as taken from the traceback's done pulse, the cycle
+  // before region_full rises, so that STATUS shows no gap between the
+  // traceback and the region.
+  assign region_free = ~(region_full | {region_done & region_id, region_done & ~region_id});
 
   // Queue completed regions in order
   assign queue_pop = ~reading & (queue_count != 2'd0);

@@ -2697,6 +2697,105 @@ module monteria_eq_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test: STATUS across the hand-over from the traceback to the soft output
+  // ------------------------------------------------------------------
+
+  // Interface specification, section Registers: BUSY stays set while a burst
+  // is in the block, and from the traceback until its region drains either
+  // bit 5 or the region's bit of 7:6 is set. A first burst into an idle block
+  // is watched by STATUS reads back to back; the last read with bit 5 set and
+  // the next one bound the hand-over. Each later burst of the sweep starts one
+  // clk cycle later than the one before, against a read whose setup phase
+  // begins on the same pclk edge as that next read, so the reads of the sweep
+  // sample STATUS on consecutive clk cycles across the hand-over, the cycle
+  // after the traceback's last write included.
+  real handover_setup_ns;
+
+  always @(apb_setup)
+    handover_setup_ns = $realtime;
+
+  task automatic handover_burst(input int delay, input string label, output real start_ns);
+    wait_drained({label, ": before"}, 20000);
+    do_wait_idle({label, ": before"});
+    play_tap_set(0);
+    align_sweep();
+    start_ns = $realtime;
+    repeat (delay + 1) @(posedge clk);
+    fork
+      play_burst(0, label);
+    join_none
+  endtask
+
+  function automatic bit handover_ok(input logic [31:0] data);
+    return data[0] === 1'b1 && (data[5] === 1'b1 || data[7:6] != 2'b00) && data[31:8] === 24'd0;
+  endfunction
+
+  task automatic test_status_handover();
+    logic [31:0] data;
+    logic [31:0] values [$];
+    real setups [$];
+    real start_ns;
+    real last_busy_ns;
+    real next_ns;
+    bit error;
+    bit cut;
+    bit seen_traceback;
+    bit seen_region;
+    int steps;
+    int zeros;
+    watchdog_ns = 1.5e6;
+    reset_all();
+    load_case("nominal");
+    sweep_phase = -1.0;
+
+    // Bound the hand-over with reads back to back
+    handover_burst(0, "status hand-over: first burst", start_ns);
+    data = 32'd0;
+    while (data[5] !== 1'b1 && $realtime < watchdog_ns)
+      reg_read(ADDR_STATUS, data);
+    while (data[5] === 1'b1 && $realtime < watchdog_ns) begin
+      last_busy_ns = handover_setup_ns - start_ns;
+      reg_read(ADDR_STATUS, data);
+      if (!handover_ok(data))
+        fail($sformatf("status hand-over: STATUS reads 0x%02h while the burst's soft beats are still to come", data));
+    end
+    next_ns = handover_setup_ns - start_ns;
+    steps = $rtoi((next_ns - last_busy_ns) / period_ns) + 3;
+    note($sformatf("status hand-over: bit 5 read set from a setup phase at %0.1f ns and clear from %0.1f ns; %0d steps",
+                   last_busy_ns, next_ns, steps));
+
+    // One read a burst, the burst one clk cycle later at each step
+    seen_traceback = 1'b0;
+    seen_region = 1'b0;
+    zeros = 0;
+    for (int step = 0; step < steps; step++) begin
+      handover_burst(step, $sformatf("status hand-over: step %0d", step), start_ns);
+      #(next_ns - 11.0 - ($realtime - start_ns));
+      apb_transfer(1'b0, ADDR_STATUS, 32'd0, 1'b0, data, error, cut);
+      if (error || cut)
+        fail($sformatf("status hand-over step %0d: STATUS read with pslverr %b, cut %b", step, error, cut));
+      values.push_back(data);
+      if (!handover_ok(data)) begin
+        zeros++;
+        fail($sformatf("status hand-over step %0d: STATUS reads 0x%02h while the burst's soft beats are still to come",
+                       step, data));
+      end
+      if (data[5] === 1'b1)
+        seen_traceback = 1'b1;
+      else if (data[7:6] != 2'b00)
+        seen_region = 1'b1;
+    end
+    wait_drained("status hand-over: last step", 20000);
+    do_wait_idle("status hand-over: end");
+    if (!seen_traceback || !seen_region)
+      fail($sformatf("status hand-over: the sweep did not cross the hand-over (traceback seen %b, region seen %b)",
+                     seen_traceback, seen_region));
+    note($sformatf("status hand-over: %0d reads on consecutive clk cycles, %0d without the burst", steps, zeros));
+    for (int step = 0; step < steps; step++)
+      note($sformatf("status hand-over step %0d: STATUS 0x%02h", step, values[step]));
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -2830,6 +2929,7 @@ module monteria_eq_tb;
       "reuse": test_reuse();
       "regs": test_regs();
       "irq_set_counters": test_irq_set_counters();
+      "status_handover": test_status_handover();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
