@@ -70,7 +70,8 @@ proc clock_trunk_nets {} {
         set loads 0
         set buffers 0
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
+            # An antenna diode is no load: the trunk report passes over it too
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
                 continue
             }
             incr loads

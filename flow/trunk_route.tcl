@@ -14,6 +14,33 @@ set block [ord::get_db_block]
 step "Keep the guides of the trunk nets alone"
 set trunk_nets [clock_trunk_nets]
 set trunk_names [lmap net $trunk_nets {$net getName}]
+
+# The tree stage gave each trunk net the trunk rule and printed their count. A net
+# that has since changed its kind, such as a gate's feed net with a diode on it, must
+# not leave this stage's list.
+set ruled {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        lappend ruled [$net getName]
+    }
+}
+set unlisted {}
+foreach name $ruled {
+    if {$name ni $trunk_names} {
+        lappend unlisted $name
+    }
+}
+set unruled {}
+foreach name $trunk_names {
+    if {$name ni $ruled} {
+        lappend unruled $name
+    }
+}
+if {[llength $ruled] != [llength $trunk_names] || [llength $unlisted] || [llength $unruled]} {
+    error "[llength $trunk_names] trunk nets here against [llength $ruled] given the trunk rule in the tree stage;\
+        ruled but not listed: [lrange $unlisted 0 9]; listed but not ruled: [lrange $unruled 0 9]"
+}
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getName] ni $trunk_names} {
         $net clearGuides
