@@ -97,7 +97,9 @@ Clocks
 ------
 
 ``clk`` (7.5 ns) and ``pclk`` (20 ns) are asynchronous to each other, and the
-block synchronizes everything that crosses between them. Drive both pins from
+block synchronizes everything that crosses between them. ``pclk`` may stop
+between APB accesses; the core runs on, and ``irq`` holds its value until
+``pclk`` runs again. Drive both pins from
 clock buffers at least as strong as ``sg13g2_buf_8``, which is the driver that
 the constraints assume at both clock pins.
 

@@ -260,7 +260,13 @@ Malformed input
      - runs the burst as ``fit``
      - ``REUSE_MISS``
 
-A dropped burst gives no soft beats and counts in ``DROP_COUNT``.
+Each event is raised at the beat that decides it: the first beat of an
+orphan burst, the ``smp_last`` of a short burst or beat 147 without
+``smp_last``, the ``tap_last`` of a short tap set or its seventh beat without
+``tap_last``, and the ``tap_last`` of a set with a bad descriptor.
+``REUSE_MISS`` is raised when the burst's fit starts. A tap set of the wrong
+length raises ``TAP_ERR`` alone, whatever its descriptor. A dropped burst
+gives no soft beats and counts in ``DROP_COUNT`` with its event.
 
 Registers
 ---------
@@ -313,7 +319,7 @@ that completes with ``apb_pslverr`` returns ``apb_prdata`` 0.
      - ``BURST_COUNT``
      - RC
      - 0
-     - bursts completed since the last read, 16 bits, wraps
+     - bursts whose ``DONE`` was raised since the last read, 16 bits, wraps
    * - 0x018
      - ``DROP_COUNT``
      - RC
@@ -419,7 +425,8 @@ bypassed.
        flight is abandoned on the APB side. If its request had already reached
        the core, the core still carries out that one register access once, so
        an abandoned counter read still clears its counter and that interval's
-       count is lost.
+       count is lost. ``irq`` is low from the assertion of ``presetn`` until
+       four ``pclk`` cycles after it rises, and ``IRQ_STATUS`` is kept.
        Core state and traffic are untouched.
    * - both
      - each its own length, overlapping

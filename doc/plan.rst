@@ -103,8 +103,8 @@ The elimination factors are 16-bit with 10 fraction bits, the updated elements
 stay 16-bit and saturate, and back substitution gives ``P1`` and ``P2`` as
 16-bit values with 12 fraction bits (saturating at +/-8).
 
-**Innovation and its factor.** ``Q = R0 - P1 R1^H - P2 R2^H`` is formed with
-products rounded by 12 bits, and only ``q00``, ``q10`` and ``q11`` are kept,
+**Innovation and its factor.** ``Q = R0 - P1 R1^H - P2 R2^H`` is summed
+exactly and rounded once by 12 bits, and only ``q00``, ``q10`` and ``q11`` are kept,
 the diagonal at least 1. Its Cholesky factor ``L`` is formed with 7 fraction
 bits: ``l00 = isqrt(q00 << 14)``, ``l10 = q10 << 14 / l00`` and ``l11 =
 isqrt((q11 << 14) - |l10|^2)`` with the argument at least 2^14. The square root
@@ -113,7 +113,7 @@ the divider, truncated and saturated to 16 bits.
 
 **Whitening filter.** With ``K = 9385`` (2048 * sqrt(21)), the whitening
 matrix is ``A0 = [[a, 0], [b, c]]`` with ``a = K << 11 / l00``,
-``c = K << 11 / l11`` and ``b = -((l10 * c) >> 15) << 15 / l00``, all 16-bit
+``c = K << 11 / l11`` and ``b = -(l10 * c rounded by 15 bits) << 15 / l00``, all 16-bit
 with 11 fraction bits. Then ``A1 = A0 * P1`` and ``A2 = A0 * P2``, rounded by
 12 bits. The common exponent of the three is ``sw = 11 + s/2``, which also
 takes out the scaling of the covariances, so the whitened innovation noise is
@@ -151,7 +151,7 @@ store.
    * - Word
      - Contents (16-bit fields from bit 0 upward)
    * - 0
-     - ``A0``: l00, l10 real, l10 imaginary, l11
+     - ``A0``: a, b real, b imaginary, c
    * - 1, 2
      - ``A1`` row 0 (re, im of columns 0 and 1), then row 1
    * - 3, 4
@@ -325,10 +325,17 @@ merge stage.
 The lane count is 4, chosen by trial synthesis (the count nearest the
 32,000-cell estimate). At four lanes a full step takes 24 cycles and a
 one-destination step 10, so the trellis of a burst takes 3,127 cycles; the
-budget below is the plan at eight lanes, and the workload run measures 4,236
-cycles of burst latency and a 3,796-cycle interval at four. The testbench
-holds the workload run to exactly these two figures, because the block's
-timing is deterministic, so a change that moves either must change them here.
+budget below is the plan at eight lanes. For a burst into an idle block with
+``soft_ready`` high, the latency depends only on the mode and on whether the
+cap e is 0, since a capped burst makes a second pass over the whitened taps:
+fit 4,236 cycles at e = 0 and 4,338 at e = 2, bypass 3,945. Fit bursts with
+e = 0 sent back to back at the fastest legal rate leave every 3,957 cycles in
+steady state, since a fit (about 830 cycles) starts only when the trellis
+before it (3,127) has finished. The workload run measures 4,236 cycles of
+latency (a fit burst, e = 0) and a mean interval of 3,796 over the case
+``backtoback``, six bursts alternating fit and bypass; the testbench holds it
+to exactly these two figures, so a change that moves either must change them
+here. Every case meets the limit of 4,666 cycles.
 
 .. list-table:: Cycle budget at eight lanes
    :header-rows: 1
@@ -339,8 +346,9 @@ timing is deterministic, so a change that moves either must change them here.
      - 300
    * - solve, factor, whitening matrices, whitened taps, store writes
      - 600
-   * - trellis: 116 full steps at 16, 32 one-destination steps at about 6
-     - 2,050
+   * - trellis: 116 full steps at 16, 32 one-destination steps at 9 (11
+       where a step waits for the sample whitening)
+     - about 2,190
    * - traceback (overlaps the next burst)
      - 200
    * - soft output, 116 beats
