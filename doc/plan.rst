@@ -528,7 +528,9 @@ nearest free row outside it, and one group stands in the south pin gap beside
 the clock gates. Every standard cell then lies within 200 um (Manhattan) of a
 group. The groups are placed before global placement and marked ``dont_touch``
 (the flip-flop aside, since a ``dont_touch`` flip-flop stops the clock tree
-builder), and synthesis, buffer removal and tie repair leave them whole.
+builder), and synthesis, buffer removal and tie repair leave them whole. The
+flip-flop ends the shorter of the group's two rows, 4.32 um short of the
+group's edge, so that repair may size it up to ``sg13g2_sdfrbp_2`` in place.
 
 A metal-only fix changes wires and vias alone:
 

@@ -207,10 +207,12 @@ step "Build the power grid"
 source $flow_dir/pdn.tcl
 
 step "Place the spare groups"
-# Two rows a group, lower row first
+# Two rows a group, lower row first. The flop ends the shorter row, 4.32 um short of the
+# group's edge, since repair may size it up to sg13g2_sdfrbp_2 (0.96 um wider) in place,
+# and the group's cells are fixed.
 set spare_rows {
-    {u_flop u_tie_low0 u_tie_low1 u_tie_high u_inv0 u_inv1 u_nand0 u_nand1}
-    {u_nor0 u_nor1 u_aoi u_oai u_mux u_xor u_buffer u_delay}
+    {u_tie_low0 u_tie_low1 u_tie_high u_mux u_flop}
+    {u_inv0 u_inv1 u_nand0 u_nand1 u_nor0 u_nor1 u_aoi u_oai u_xor u_buffer u_delay}
 }
 set db_site [expr {round($site_width * $units)}]
 set db_row [expr {round($row_height * $units)}]

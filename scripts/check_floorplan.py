@@ -19,8 +19,8 @@ FROZEN_CORE = (10080, 11340, 2193120, 1466640)
 
 # Spare group rows, lower first, as the floorplan sets them
 SPARE_ROWS = [
-    ["u_flop", "u_tie_low0", "u_tie_low1", "u_tie_high", "u_inv0", "u_inv1", "u_nand0", "u_nand1"],
-    ["u_nor0", "u_nor1", "u_aoi", "u_oai", "u_mux", "u_xor", "u_buffer", "u_delay"],
+    ["u_tie_low0", "u_tie_low1", "u_tie_high", "u_mux", "u_flop"],
+    ["u_inv0", "u_inv1", "u_nand0", "u_nand1", "u_nor0", "u_nor1", "u_aoi", "u_oai", "u_xor", "u_buffer", "u_delay"],
 ]
 SPARE_NAME = re.compile(r"^g_spare\[(\d+)\]\.u_group\.(\w+)$")
 SPARE_MAX_DISTANCE = 200.0

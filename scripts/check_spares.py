@@ -30,6 +30,8 @@ MEMBERS = {
 TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 OUTPUTS = {"Y", "X"}
 FLOP_FREE = {"CLK", "RESET_B", "SCE", "SCD", "Q", "Q_N"}
+# Repair may size the flop up in place; the floorplan leaves it the room
+REPAIRED_FLOP = "sg13g2_sdfrbp_2"
 TIED_INPUTS = 24
 NAME = re.compile(r"^g_spare\[(\d+)\]\.u_group\.(\w+)$")
 
@@ -93,7 +95,8 @@ def check_groups(cells, wanted, checker, label, repaired=False):
     for index in sorted(groups):
         members = groups[index]
         missing = [member for member, master in MEMBERS.items()
-                   if member not in members or members[member][0] != master]
+                   if member not in members or (members[member][0] != master and
+                                                not (repaired and member == "u_flop" and members[member][0] == REPAIRED_FLOP))]
         extra = sorted(set(members) - set(MEMBERS))
         if missing or extra:
             problems.append(f"group {index}: missing {', '.join(missing) or 'nothing'}, extra {', '.join(extra) or 'nothing'}")
@@ -120,7 +123,7 @@ def check_groups(cells, wanted, checker, label, repaired=False):
             if master in TIE_OUTPUTS:
                 continue
             for pin, net in pins.items():
-                if master == "sg13g2_sdfrbp_1" and pin in FLOP_FREE:
+                if member == "u_flop" and pin in FLOP_FREE:
                     continue
                 if pin in OUTPUTS:
                     if net is not None:
