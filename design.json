@@ -50,8 +50,7 @@
       "+test=noise20db",
       "+test=phasecorr",
       "+test=reuse",
-      "+test=regs,irq_set_counters",
-      "+test=status_handover",
+      "+test=regs,irq_set_counters,status_handover",
       "+test=stress +seed=2"
     ]
   },
