@@ -15,6 +15,10 @@ set clock_max_fanout 8
 # buffer moves to the nearest leaf net below that branch (route2: u_burst_ctrl.sova_slot[2]
 # hung 666 um from a fifth-level buffer, 151.1 ps of clock slew at typ against 150)
 set clock_sink_max_distance 80.0
+# A far register with no such net within that distance gets a buffer of its own beside
+# the branch's buffer, one level down like the leaves (r23: spare flop 73 hung 150 um
+# from a branch buffer with four other loads, 227 ps of clock slew at typ)
+set clock_sink_buffer sg13g2_buf_4
 
 # SRAM clock pins: a lead of 0.15 ns on the registers, within the 0.3 ns allowed. Each
 # pin's tap buffer is fed from the register-tree buffer, among the nearest few within
@@ -142,9 +146,14 @@ proc split_wide_clock_nets {limit} {
 
 # Move each register that hangs on a branch net more than max_distance um from the net's
 # buffer to the nearest net below that branch which drives registers and has room under
-# the fanout limit, so it is clocked like its neighbours. Returns the number moved.
+# the fanout limit, if that net's buffer lies within max_distance of it, so it is clocked
+# like its neighbours; else give it a buffer of its own beside the branch's buffer, which
+# drives the long wire to it alone. Returns the number moved.
 proc rehang_far_clock_sinks {max_distance limit} {
+    global clock_sink_buffer
     set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster $clock_sink_buffer]
+    set buffered 0
     set units [$block getDbUnitsPerMicron]
     set moved 0
     foreach net [$block getNets] {
@@ -203,7 +212,7 @@ proc rehang_far_clock_sinks {max_distance limit} {
                 continue
             }
             set best ""
-            set best_distance $distance
+            set best_distance $max_distance
             foreach leaf $leaves {
                 set leaf_net [[$leaf findITerm X] getNet]
                 set loads 0
@@ -217,14 +226,26 @@ proc rehang_far_clock_sinks {max_distance limit} {
                 }
                 lassign [$leaf getLocation] leaf_x leaf_y
                 set leaf_distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($units)}]
-                if {$leaf_distance < $best_distance} {
+                if {$leaf_distance <= $best_distance} {
                     set best $leaf
                     set best_distance $leaf_distance
                 }
             }
             if {$best eq ""} {
-                puts [format "%s stays on %s, %.0f um from its buffer: no leaf below has room nearer" \
-                    [[$iterm getInst] getName] [$net getName] $distance]
+                set name clock_sink_buffer_$buffered
+                set buffer [odb::dbInst_create $block $buffer_master $name]
+                set buffer_net [odb::dbNet_create $block ${name}_net]
+                $buffer_net setSigType CLOCK
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $buffer_net
+                $iterm disconnect
+                $iterm connect $buffer_net
+                $buffer setLocation $driver_x $driver_y
+                $buffer setPlacementStatus PLACED
+                puts [format "%s on %s, %.0f um from its buffer and no leaf with room within %.0f um: own buffer %s" \
+                    [[$iterm getInst] getName] [$net getName] $distance $max_distance $name]
+                incr buffered
+                incr moved
                 continue
             }
             $iterm disconnect

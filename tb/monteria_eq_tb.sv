@@ -2743,7 +2743,7 @@ module monteria_eq_tb;
     bit seen_region;
     int steps;
     int zeros;
-    watchdog_ns = 1.5e6;
+    watchdog_ns = $realtime + 1.5e6;
     reset_all();
     load_case("nominal");
     sweep_phase = -1.0;
