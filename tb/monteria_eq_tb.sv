@@ -776,6 +776,7 @@ module monteria_eq_tb;
   bit apb_cut;
   int apb_latency;
   event apb_setup;
+  real apb_setup_ns;
 
   // One process drives every transfer. With start_now set, the setup phase
   // begins at once instead of after the next pclk edge, so that it can begin
@@ -816,6 +817,7 @@ module monteria_eq_tb;
       apb_pwrite = apb_job_write;
       apb_paddr = apb_job_address;
       apb_pwdata = apb_job_wdata;
+      apb_setup_ns = $realtime;
       -> apb_setup;
 
       // Setup phase
@@ -2709,11 +2711,6 @@ module monteria_eq_tb;
   // begins on the same pclk edge as that next read, so the reads of the sweep
   // sample STATUS on consecutive clk cycles across the hand-over, the cycle
   // after the traceback's last write included.
-  real handover_setup_ns;
-
-  always @(apb_setup)
-    handover_setup_ns = $realtime;
-
   task automatic handover_burst(input int delay, input string label, output real start_ns);
     wait_drained({label, ": before"}, 20000);
     do_wait_idle({label, ": before"});
@@ -2754,12 +2751,12 @@ module monteria_eq_tb;
     while (data[5] !== 1'b1 && $realtime < watchdog_ns)
       reg_read(ADDR_STATUS, data);
     while (data[5] === 1'b1 && $realtime < watchdog_ns) begin
-      last_busy_ns = handover_setup_ns - start_ns;
+      last_busy_ns = apb_setup_ns - start_ns;
       reg_read(ADDR_STATUS, data);
       if (!handover_ok(data))
         fail($sformatf("status hand-over: STATUS reads 0x%02h while the burst's soft beats are still to come", data));
     end
-    next_ns = handover_setup_ns - start_ns;
+    next_ns = apb_setup_ns - start_ns;
     steps = $rtoi((next_ns - last_busy_ns) / period_ns) + 3;
     note($sformatf("status hand-over: bit 5 read set from a setup phase at %0.1f ns and clear from %0.1f ns; %0d steps",
                    last_busy_ns, next_ns, steps));
