@@ -776,7 +776,9 @@ module monteria_eq_tb;
   bit apb_cut;
   int apb_latency;
   event apb_setup;
-  real apb_setup_ns;
+  // in ps as an integer: the idle-ratio check's VCD reader (OpenSTA) stops on a real
+  // with a fraction in a traced window
+  longint apb_setup_ps;
 
   // One process drives every transfer. With start_now set, the setup phase
   // begins at once instead of after the next pclk edge, so that it can begin
@@ -817,7 +819,7 @@ module monteria_eq_tb;
       apb_pwrite = apb_job_write;
       apb_paddr = apb_job_address;
       apb_pwdata = apb_job_wdata;
-      apb_setup_ns = $realtime;
+      apb_setup_ps = longint'($realtime * 1000.0);
       -> apb_setup;
 
       // Setup phase
@@ -2751,12 +2753,12 @@ module monteria_eq_tb;
     while (data[5] !== 1'b1 && $realtime < watchdog_ns)
       reg_read(ADDR_STATUS, data);
     while (data[5] === 1'b1 && $realtime < watchdog_ns) begin
-      last_busy_ns = apb_setup_ns - start_ns;
+      last_busy_ns = apb_setup_ps / 1000.0 - start_ns;
       reg_read(ADDR_STATUS, data);
       if (!handover_ok(data))
         fail($sformatf("status hand-over: STATUS reads 0x%02h while the burst's soft beats are still to come", data));
     end
-    next_ns = apb_setup_ns - start_ns;
+    next_ns = apb_setup_ps / 1000.0 - start_ns;
     steps = $rtoi((next_ns - last_busy_ns) / period_ns) + 3;
     note($sformatf("status hand-over: bit 5 read set from a setup phase at %0.1f ns and clear from %0.1f ns; %0d steps",
                    last_busy_ns, next_ns, steps));
