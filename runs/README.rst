@@ -442,3 +442,61 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - 0 (router)
      - not kept
      - ``r20.rst``
+   * - t21, r21
+     - ``203fa6b``, the working folder and a clean clone, both empty
+     - ``make droute`` and ``make signoff``, both stopped in placement
+       (DPL-0033: design repair sized spare group 1's flip-flop up over the
+       fixed tie cell beside it)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+     - ``r23.rst``
+   * - r22
+     - ``364f56b``, clean clone, empty folder
+     - ``make signoff``, ended by hand in the tree stage once CI showed that
+       the design check takes at most 12 bench runs (13 listed)
+     - placement passed, figures not kept
+     - not kept
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``r23.rst``
+   * - r23
+     - ``b297693``, clean clone, empty folder
+     - ``make signoff``, complete; sign-off FAIL (clock slew at typ at a spare
+       flip-flop, a bench watchdog, views); ``r23_rest``: DRC, LVS, power,
+       IR, routing, macros pass
+     - +0.124 detailed route, +0.410 final (flow)
+     - 0.0
+     - +0.049 (fast, detailed route)
+     - 0
+     - 0 (router, DRC)
+     - 1,477,471 (final, flow)
+     - ``r24.rst``
+   * - r24
+     - ``6f2d123``, clean clone, empty folder
+     - ``make signoff``, complete; SIGNOFF FAIL on clocks (one pin, 190.22
+       ps at typ) and rebuilt (views then uncommitted); own checks pass but
+       the idle ratio
+     - +0.057 sign-off (func; shift +1.350); +0.057 before the routed ECO
+     - 0.0
+     - +0.057
+     - 0
+     - 0 (router, DRC)
+     - 1,478,529 (sign-off)
+     - ``r24.rst``
+   * - r24r
+     - ``a416121`` with r24's folder
+     - ``signoff run --release`` (lock compared): SIGNOFF FAIL on clocks
+       alone, 30 passed
+     - +0.057 (func; shift +1.350)
+     - 0.0
+     - +0.057
+     - 0
+     - 0
+     - 1,478,529
+     - ``r24.rst``

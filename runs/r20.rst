@@ -200,7 +200,11 @@ flow's own extraction.
      - +0.100
      - +0.100
    * - trunk route
-     - passed: 452 trunk nets, no antenna violation, no repair diode
+     - passed: 452 trunk nets, no antenna violation, no repair diode; but
+       the stage's list then counted a diode as a load that is no buffer, so
+       the nets into the clock gates, which carried the new diodes, were not
+       among its trunks and were neither routed nor checked there
+       (``r24.rst``)
      - stopped: Metal4 ratio 254.54 at the fit clock gate
      - passed with one repair diode
    * - detailed route, setup func at slow

@@ -1,11 +1,12 @@
 Releases
 ========
 
-Release 2.0's record is ``r20.rst``. This page keeps the earlier releases'
-notes as the README gave them at release 1.2 (``0a59b12``). Paths that they
-name under ``eco/``, ``views/eco1/`` and ``signoff/monteria_eq_eco1.toml``
-exist at that commit, where ``make signoff`` builds release 1.1 and then
-release 1.2.
+Release 2.0's record is ``r24.rst`` (its first build, stopped, is
+``r20.rst``). This page keeps the earlier releases' notes as the README gave
+them at release 1.2 (``0a59b12``). ECO 1's scripts and patches stand in
+``eco/``, outside the build and CI; they and the paths that the notes name
+under ``views/eco1/`` and ``signoff/monteria_eq_eco1.toml`` run at that
+commit, where ``make signoff`` builds release 1.1 and then release 1.2.
 
 Release 1.2
 -----------
