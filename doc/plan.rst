@@ -328,14 +328,14 @@ one-destination step 10, so the trellis of a burst takes 3,127 cycles; the
 budget below is the plan at eight lanes. For a burst into an idle block with
 ``soft_ready`` high, the latency depends only on the mode and on whether the
 cap e is 0, since a capped burst makes a second pass over the whitened taps:
-fit 4,236 cycles at e = 0 and 4,338 at e = 2, bypass 3,945. Fit bursts with
-e = 0 sent back to back at the fastest legal rate leave every 3,957 cycles in
-steady state, since a fit (about 830 cycles) starts only when the trellis
-before it (3,127) has finished. The workload run measures 4,236 cycles of
-latency (a fit burst, e = 0) and a mean interval of 3,796 over the case
-``backtoback``, six bursts alternating fit and bypass; the testbench holds it
-to exactly these two figures, so a change that moves either must change them
-here. Every case meets the limit of 4,666 cycles.
+fit 4,236 cycles at e = 0 and 4,338 at e > 0, bypass 3,934 and 4,036. Fit
+bursts with e = 0 sent back to back at the fastest legal rate leave every
+3,957 cycles in steady state, since a fit (about 830 cycles) starts only when
+the trellis before it (3,127) has finished. The workload run measures 4,236
+cycles of latency (a fit burst, e = 0) and a mean interval of 3,796 over the
+case ``backtoback``, six bursts alternating fit and bypass; the testbench
+holds it to exactly these two figures, so a change that moves either must
+change them here. Every case meets the limit of 4,666 cycles.
 
 .. list-table:: Cycle budget at eight lanes
    :header-rows: 1
