@@ -12,12 +12,13 @@ set gate_root_offset 20.0
 set gate_root_pitch 12.0
 set clock_max_fanout 8
 # A register that the tree builder hangs on a branch net this far from the branch's
-# buffer moves to the nearest leaf net below that branch (route2: u_burst_ctrl.sova_slot[2]
-# hung 666 um from a fifth-level buffer, 151.1 ps of clock slew at typ against 150)
+# buffer moves to the nearest leaf net with room in its clock domain, within the same
+# distance and with no macro between (route2: u_burst_ctrl.sova_slot[2] hung 666 um from a
+# fifth-level buffer, 151.1 ps of clock slew at typ against 150)
 set clock_sink_max_distance 80.0
-# A far register with no such net within that distance gets a buffer of its own beside
-# the branch's buffer, one level down like the leaves (r23: spare flop 73 hung 150 um
-# from a branch buffer with four other loads, 227 ps of clock slew at typ)
+# A far register with no such leaf gets a buffer of its own beside it on the branch net,
+# so that the net to its clock pin is short. The tree builder counts distance straight
+# across the SRAMs, and a net that must pass round one is several times longer.
 set clock_sink_buffer sg13g2_buf_4
 
 # SRAM clock pins: a lead of 0.15 ns on the registers, within the 0.3 ns allowed. Each
@@ -144,116 +145,159 @@ proc split_wide_clock_nets {limit} {
     return $clones
 }
 
+# The instance at the head of a clock net's buffer chain: the first driver above it that
+# is no buffer (a clock gate or an inverter), or the port, as "port NAME"
+proc clock_domain_head {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            set bterms [$net getBTerms]
+            if {[llength $bterms]} {
+                return "port [[lindex $bterms 0] getName]"
+            }
+            return "none [$net getName]"
+        }
+        if {![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return "none [$driver getName]"
+        }
+    }
+}
+
+# Whether the rectangle spanned by two points, in database units, overlaps a macro
+proc span_crosses_macro {x0 y0 x1 y1 macro_boxes} {
+    set xl [expr {min($x0, $x1)}]
+    set xh [expr {max($x0, $x1)}]
+    set yl [expr {min($y0, $y1)}]
+    set yh [expr {max($y0, $y1)}]
+    foreach box $macro_boxes {
+        lassign $box bxl byl bxh byh
+        if {$xl < $bxh && $xh > $bxl && $yl < $byh && $yh > $byl} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Loads on a net's inputs
+proc net_input_count {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 # Move each register that hangs on a branch net more than max_distance um from the net's
-# buffer to the nearest net below that branch which drives registers and has room under
-# the fanout limit, if that net's buffer lies within max_distance of it, so it is clocked
-# like its neighbours; else give it a buffer of its own beside the branch's buffer, which
-# drives the long wire to it alone. Returns the number moved.
+# buffer to the nearest leaf net (one that drives registers and no buffer) that has the
+# same head (clock gate or port), room under the fanout limit, and a buffer within
+# max_distance of it with no macro between. A register with no such leaf gets a buffer of
+# its own beside it, on the branch net, so that the branch net carries the distance as
+# before and the register's pin gets the buffer's sharp edge. Returns the number moved.
 proc rehang_far_clock_sinks {max_distance limit} {
     global clock_sink_buffer
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster $clock_sink_buffer]
-    set buffered 0
     set units [$block getDbUnitsPerMicron]
-    set moved 0
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+
+    # Leaf buffers (buffers that drive registers and no buffer) by the head of their
+    # chain, and the far registers on branch nets
+    set leaves [dict create]
+    set far {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
             continue
         }
         set driver ""
         set registers {}
-        set branches {}
+        set branches 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[$iterm isOutputSignal]} {
                 set driver $inst
             } elseif {[$iterm isInputSignal]} {
                 if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-                    lappend branches $inst
+                    incr branches
                 } elseif {![regexp {^sg13g2_(inv_|slgcp_|lgcp_)} [[$inst getMaster] getName]]} {
                     lappend registers $iterm
                 }
             }
         }
-        if {$driver eq "" || ![llength $branches] || ![llength $registers]} {
+        if {$driver eq "" || ![llength $registers] || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
             continue
         }
-        # Leaf nets below this branch: nets of buffers reached through buffers only
-        set leaves {}
-        set pending $branches
-        while {[llength $pending]} {
-            set buffer [lindex $pending 0]
-            set pending [lrange $pending 1 end]
-            set out [[$buffer findITerm X] getNet]
-            if {$out eq "NULL"} {
-                continue
-            }
-            set has_register 0
-            foreach iterm [$out getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set master [[[$iterm getInst] getMaster] getName]
-                if {[regexp {^sg13g2_buf_} $master]} {
-                    lappend pending [$iterm getInst]
-                } elseif {![regexp {^sg13g2_(inv_|slgcp_|lgcp_)} $master]} {
-                    set has_register 1
-                }
-            }
-            if {$has_register} {
-                lappend leaves $buffer
-            }
+        set domain [clock_domain_head $net]
+        if {!$branches} {
+            dict lappend leaves $domain $driver
+            continue
         }
         lassign [$driver getLocation] driver_x driver_y
         foreach iterm $registers {
             lassign [[$iterm getInst] getLocation] x y
             set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($units)}]
-            if {$distance <= $max_distance} {
+            if {$distance > $max_distance} {
+                lappend far [list $iterm $net $domain $distance]
+            }
+        }
+    }
+
+    set buffered 0
+    set moved 0
+    foreach entry $far {
+        lassign $entry iterm net domain distance
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_distance $max_distance
+        foreach leaf [dict get $leaves $domain] {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set leaf_distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($units)}]
+            if {$leaf_distance > $best_distance || [span_crosses_macro $x $y $leaf_x $leaf_y $macro_boxes]} {
                 continue
             }
-            set best ""
-            set best_distance $max_distance
-            foreach leaf $leaves {
-                set leaf_net [[$leaf findITerm X] getNet]
-                set loads 0
-                foreach load [$leaf_net getITerms] {
-                    if {[$load isInputSignal]} {
-                        incr loads
-                    }
-                }
-                if {$loads >= $limit} {
-                    continue
-                }
-                lassign [$leaf getLocation] leaf_x leaf_y
-                set leaf_distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($units)}]
-                if {$leaf_distance <= $best_distance} {
-                    set best $leaf
-                    set best_distance $leaf_distance
-                }
+            if {[net_input_count [[$leaf findITerm X] getNet]] < $limit} {
+                set best $leaf
+                set best_distance $leaf_distance
             }
-            if {$best eq ""} {
-                set name clock_sink_buffer_$buffered
-                set buffer [odb::dbInst_create $block $buffer_master $name]
-                set buffer_net [odb::dbNet_create $block ${name}_net]
-                $buffer_net setSigType CLOCK
-                [$buffer findITerm A] connect $net
-                [$buffer findITerm X] connect $buffer_net
-                $iterm disconnect
-                $iterm connect $buffer_net
-                $buffer setLocation $driver_x $driver_y
-                $buffer setPlacementStatus PLACED
-                puts [format "%s on %s, %.0f um from its buffer and no leaf with room within %.0f um: own buffer %s" \
-                    [[$iterm getInst] getName] [$net getName] $distance $max_distance $name]
-                incr buffered
-                incr moved
-                continue
-            }
+        }
+        if {$best ne ""} {
             $iterm disconnect
             $iterm connect [[$best findITerm X] getNet]
             puts [format "%s moved from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] \
                 [$net getName] $distance [$best getName] $best_distance]
             incr moved
+            continue
         }
+        set name clock_sink_buffer_$buffered
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set buffer_net [odb::dbNet_create $block ${name}_net]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        $iterm disconnect
+        $iterm connect $buffer_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "%s on %s, %.0f um from its buffer and no leaf with room within %.0f um: own buffer %s beside it" \
+            [[$iterm getInst] getName] [$net getName] $distance $max_distance $name]
+        incr buffered
+        incr moved
     }
     return $moved
 }
