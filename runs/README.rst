@@ -500,3 +500,15 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - 0
      - 1,478,529
      - ``r24.rst``
+   * - r25
+     - ``4479ef9`` (placement at ``77a23ad``, same stage inputs), views at
+       ``004978f``; folder started empty
+     - ``make signoff``, complete; SIGNOFF FAIL on slack alone (setup at
+       slow, func), 29 passed, lock compared; clock slew met (109.48 ps)
+     - -0.078 sign-off (func; shift +0.726); -0.044 before the routed ECO
+     - -0.269
+     - +0.061
+     - 0
+     - 0 (router, DRC)
+     - 1,478,542 (sign-off)
+     - ``r25.rst``
