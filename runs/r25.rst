@@ -149,3 +149,12 @@ Own checks of r25
 check, and exited 2 on sign-off's FAIL.
 
 No release run was made for r25, since its sign-off fails.
+
+Pending row
+-----------
+
+After r25, ``signoff/pending`` lists the setup miss under
+``monteria_eq:slack:setup/func/slow_1p08V_125C`` with r25's figures.
+``signoff run signoff/monteria_eq.toml --only slack -j 4`` on r25's folder
+then gave ``OPEN  slack  38 of 39 items passed`` with the row's reason
+printed (434 s). The whole run was not repeated with the row.
