@@ -34,7 +34,7 @@ CHECK_INPUTS := $(BUILD)/2_floorplan.def $(BUILD)/3_place.def scripts/check_floo
 CTS_INPUTS := $(BUILD)/3_place.odb flow/setup.tcl flow/post_place.tcl flow/cts.tcl $(SDC)
 ROUTE_INPUTS := $(BUILD)/4_cts.odb flow/setup.tcl flow/post_place.tcl flow/route.tcl $(SDC)
 DROUTE_INPUTS := $(BUILD)/5_1_grt.odb flow/setup.tcl flow/post_place.tcl flow/trunk_wires.tcl flow/trunk_route.tcl flow/droute.tcl
-ECO_INPUTS := $(BUILD)/5_route.odb flow/setup.tcl flow/post_place.tcl flow/extract.tcl flow/trunk_wires.tcl flow/eco.tcl scripts/check_clock_wires.tcl $(SDC)
+ECO_INPUTS := $(BUILD)/5_route.odb flow/setup.tcl flow/post_place.tcl flow/extract.tcl flow/trunk_wires.tcl flow/eco_rounds.sh flow/eco.tcl scripts/check_clock_wires.tcl $(SDC)
 FINISH_INPUTS := $(BUILD)/5_eco.odb flow/setup.tcl flow/post_place.tcl flow/finish.tcl $(SDC)
 GDS_INPUTS := $(BUILD)/6_final.def flow/image.py
 
@@ -138,30 +138,13 @@ $(BUILD)/5_route.odb: $(STAMPS)/droute.sha
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/5_route.log
 
 # Repair rounds on the routed database, each against its own extraction, until the
-# margins hold or the rounds run out; extraction drops the router's patches from the
-# database in memory, so it runs in a session of its own
+# margins hold or the rounds run out; the stage keeps the best round read (flow/eco_rounds.sh)
 ECO_ROUNDS := $(shell sed -n 's/^set eco_rounds //p' flow/post_place.tcl)
 $(BUILD)/5_eco.odb: $(STAMPS)/eco.sha
-	rm -rf $(BUILD)/eco && mkdir -p $(BUILD)/eco
-	cp $(BUILD)/5_route.odb $(BUILD)/eco/round0.odb
-	ln -sfn round0.odb $(BUILD)/eco/last.odb
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-		last=$$((round - 1)); \
-		EXTRACT_ODB=$(BUILD)/eco/round$$last.odb EXTRACT_SPEF=$(BUILD)/eco/round$$last \
-			$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/5_eco_extract$$last.log; \
-		if ! ECO_IN=$(BUILD)/eco/round$$last.odb ECO_OUT=$(BUILD)/eco/round$$round.odb ECO_SPEF=$(BUILD)/eco/round$$last \
-			ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco$$round.log; then \
-			echo "eco: round $$round stopped in the tool, so the stage keeps round $$last, see $(LOGS)/5_eco$$round.log"; break; \
-		fi; \
-		rm -f $(BUILD)/eco/round$$last*.spef; \
-		ln -sfn round$$round.odb $(BUILD)/eco/last.odb; \
-		if [ -e $(BUILD)/eco/round$$round.odb.done ]; then break; fi; \
-		if [ -e $(BUILD)/eco/round$$round.odb.stuck ]; then echo "eco: round $$round changed nothing, the misses stand, see $(LOGS)/5_eco$$round.log"; break; fi; \
-		if [ $$round = $(ECO_ROUNDS) ]; then echo "eco: margins still missed after $(ECO_ROUNDS) rounds, see $(LOGS)/5_eco$$round.log"; fi; \
-	done
-	CLOCK_WIRES_BEFORE=$(BUILD)/5_route.odb CLOCK_WIRES_AFTER=$(BUILD)/eco/last.odb \
+	OPENROAD="$(OPENROAD)" LOGS=$(LOGS) flow/eco_rounds.sh $(BUILD) $(ECO_ROUNDS)
+	CLOCK_WIRES_BEFORE=$(BUILD)/5_route.odb CLOCK_WIRES_AFTER=$(BUILD)/eco/best.odb \
 		$(OPENROAD) scripts/check_clock_wires.tcl 2>&1 | tee $(LOGS)/5_eco_clock_wires.log
-	cp $(BUILD)/eco/last.odb $@
+	cp $(BUILD)/eco/best.odb $@
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish.sha
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log

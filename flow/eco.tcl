@@ -7,20 +7,37 @@ set in_odb $::env(ECO_IN)
 set out_odb $::env(ECO_OUT)
 set spef_prefix $::env(ECO_SPEF)
 set round $::env(ECO_ROUND)
+set best_odb $::env(ECO_BEST)
+set repair_round $::env(ECO_REPAIR)
+
+# A net on a path within the flow's repair margin is detoured when its wire is longer than
+# twice the half perimeter of its pins plus 100 um. In r25's final database 22 of 86,340
+# signal nets were, among them the launching flop's output on every setup miss: 889 um of
+# wire for pins 267 um apart, round a scan input 163 um away.
+set eco_detour_ratio 2.0
+set eco_detour_excess 100.0
+# Loads with at least this much setup slack in both modes go behind a buffer beside the driver
+set eco_split_slack 0.5
+set eco_split_buffer sg13g2_buf_2
 
 step "Load [file tail $in_odb] with its extracted parasitics"
 set ::clock_tree_built 1
 load_stage $in_odb
+# The corner scaling of wire capacitance is what the repair estimates a changed net with
+scale_corner_capacitance
 set corner_spefs [list slow ${spef_prefix}_slow.spef fast ${spef_prefix}_fast.spef]
 read_signoff_constraints $corner_spefs
 set_routing_layers -signal Metal2-$max_signal_layer -clock $trunk_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Judge the round against the margins, in both modes
-proc eco_misses {} {
+# Time the round in both modes at both corners. Its score is the least of setup less its
+# margin and hold less its margin; a slew within the margin of its limit, or a capacitance
+# over its limit, counts as an electrical miss.
+proc eco_figures {} {
     global eco_setup_margin eco_hold_margin
-    set misses {}
+    set figures [dict create misses {} electrical 0]
+    set score 1e9
     foreach mode {func shift} {
         set ::SIGNOFF_MODE $mode
         read_mode_constraints
@@ -31,11 +48,14 @@ proc eco_misses {} {
             set hold_tns [sta::total_negative_slack -corner $corner -min]
             puts [format "round timing, %s %s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" \
                 $mode $corner $setup $setup_tns $hold $hold_tns]
+            dict set figures setup_${mode}_$corner $setup
+            dict set figures hold_${mode}_$corner $hold
+            set score [expr {min($score, $setup - $eco_setup_margin, $hold - $eco_hold_margin)}]
             if {$setup < $eco_setup_margin} {
-                lappend misses "setup $mode $corner [format %.3f $setup]"
+                dict lappend figures misses "setup $mode $corner [format %.3f $setup]"
             }
             if {$hold < $eco_hold_margin} {
-                lappend misses "hold $mode $corner [format %.3f $hold]"
+                dict lappend figures misses "hold $mode $corner [format %.3f $hold]"
             }
         }
     }
@@ -43,16 +63,124 @@ proc eco_misses {} {
     read_mode_constraints
     set slews [sta::max_slew_violation_count]
     set caps [sta::max_capacitance_violation_count]
+    set worst_slew [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}]
     puts [format "round electrical: worst slew %.3f ns against %.3f, %d slew and %d capacitance misses" \
-        [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}] [sta::max_slew_check_limit] $slews $caps]
+        $worst_slew [sta::max_slew_check_limit] $slews $caps]
     if {[sta::max_slew_check_slack] < [sta::max_slew_check_limit] * $::eco_slew_margin / 100.0} {
-        lappend misses "slew [format %.3f [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}]]"
+        dict lappend figures misses "slew [format %.3f $worst_slew]"
+        dict incr figures electrical
     }
     if {$caps > 0} {
-        lappend misses "capacitance $caps pins"
+        dict lappend figures misses "capacitance $caps pins"
+        dict incr figures electrical
     }
-    return $misses
+    dict set figures score $score
+    return $figures
 }
+
+# Length of a net's routed wire in um, summed over the segments of its paths
+proc routed_length {net} {
+    set units [[$net getBlock] getDbUnitsPerMicron]
+    set length 0
+    set last {}
+    foreach step [wire_steps $net] {
+        switch [lindex $step 0] {
+            path {
+                set last {}
+            }
+            point {
+                lassign $step kind x y
+                if {[llength $last]} {
+                    set length [expr {$length + abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+                }
+                set last [list $x $y]
+            }
+        }
+    }
+    return [expr {$length / double($units)}]
+}
+
+# Half perimeter of the box round a net's pins in um
+proc pin_spread {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            set box [[$iterm getInst] getBBox]
+            set x [$box xCenter]
+            set y [$box yCenter]
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    set units [[$net getBlock] getDbUnitsPerMicron]
+    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+}
+
+step "Check the margins"
+set figures [eco_figures]
+set misses [dict get $figures misses]
+set score [dict get $figures score]
+set out [open $in_odb.figures w]
+puts $out $figures
+close $out
+
+# The stage keeps the best round that its extraction reads. A round whose input reads worse
+# than the best round before it is dropped: in r25 the first round's repair, reckoned at
+# +0.076 ns, read -0.078 ns once routed and extracted, against -0.044 ns before it.
+if {$best_odb ne ""} {
+    set in [open $best_odb.figures]
+    set best_figures [read $in]
+    close $in
+    set best_score [dict get $best_figures score]
+    set best_electrical [dict get $best_figures electrical]
+    if {[dict get $figures electrical] > $best_electrical || $score < $best_score} {
+        puts [format "ECO round %d: %s reads worse than %s (score %.3f ns against %.3f ns, %d electrical misses against %d), so the stage keeps %s" \
+            $round [file tail $in_odb] [file tail $best_odb] $score $best_score [dict get $figures electrical] $best_electrical \
+            [file tail $best_odb]]
+        close [open $out_odb.worse w]
+        exit
+    }
+}
+close [open $in_odb.best w]
+
+# Write the worst setup path of the round's database in each mode at the slow corner
+set out [open $report_dir/5_eco${round}_timing.rpt w]
+close $out
+foreach mode {func shift} {
+    set ::SIGNOFF_MODE $mode
+    read_mode_constraints
+    set out [open $report_dir/5_eco${round}_timing.rpt a]
+    puts $out [format "%s: WNS %.3f ns, TNS %.3f ns at the slow corner" $mode \
+        [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
+    close $out
+    report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $report_dir/5_eco${round}_timing.rpt
+}
+set ::SIGNOFF_MODE func
+read_mode_constraints
+if {![llength $misses]} {
+    puts "ECO round $round: the margins hold, nothing to repair"
+    close [open $out_odb.done w]
+    exit
+}
+if {!$repair_round} {
+    puts "ECO round $round: [join $misses {; }]; no repair rounds are left"
+    close [open $out_odb.done w]
+    exit
+}
+puts "ECO round $round: [join $misses {; }]"
 
 # Size up, one drive step, the driver of each slew miss that design repair left, or put
 # a buffer beside a driver that has no larger size. With extracted parasitics, design
@@ -115,31 +243,6 @@ proc upsize_slew_drivers {file} {
     puts "[dict size $drivers] slew drivers repaired"
 }
 
-step "Check the margins"
-set misses [eco_misses]
-
-# Write the worst setup path of the round's database in each mode at the slow corner
-set out [open $report_dir/5_eco${round}_timing.rpt w]
-close $out
-foreach mode {func shift} {
-    set ::SIGNOFF_MODE $mode
-    read_mode_constraints
-    set out [open $report_dir/5_eco${round}_timing.rpt a]
-    puts $out [format "%s: WNS %.3f ns, TNS %.3f ns at the slow corner" $mode \
-        [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max]]
-    close $out
-    report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 3 >> $report_dir/5_eco${round}_timing.rpt
-}
-set ::SIGNOFF_MODE func
-read_mode_constraints
-if {![llength $misses]} {
-    puts "ECO round $round: the margins hold, nothing to repair"
-    file copy -force $in_odb $out_odb
-    set out [open $out_odb.done w]
-    close $out
-    exit
-}
-puts "ECO round $round: [join $misses {; }]"
 
 # Leave the clock network as built: its nets, their drivers and every cell they clock
 step "Hold the clock network"
@@ -174,13 +277,129 @@ foreach net [$block getNets] {
     set pins_before([$net getName]) [net_pins $net]
 }
 
+# A detoured net on a path within the repair margin keeps only its critical loads: the
+# others go behind a buffer beside the driver, which takes the long wire off the path. A
+# net whose loads are all critical is routed again.
+step "Split the detoured nets on paths within the repair margin"
+set detoured [dict create]
+set checked [dict create]
+foreach mode {func shift} {
+    set ::SIGNOFF_MODE $mode
+    read_mode_constraints
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $setup_margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} {
+                continue
+            }
+            set db_net [sta::sta_to_db_net $net]
+            set name [$db_net getName]
+            if {[dict exists $checked $name] || [$db_net getSigType] ne "SIGNAL" || [$db_net getWire] eq "NULL"} {
+                continue
+            }
+            dict set checked $name 1
+            set length [routed_length $db_net]
+            set spread [pin_spread $db_net]
+            if {$length > $eco_detour_ratio * $spread + $eco_detour_excess} {
+                dict set detoured $name [list $pin $length $spread]
+            }
+        }
+    }
+}
+# Each load's least setup slack over both modes
+set load_slack [dict create]
+foreach mode {func shift} {
+    set ::SIGNOFF_MODE $mode
+    read_mode_constraints
+    dict for {name entry} $detoured {
+        set net [get_nets -of_objects [lindex $entry 0]]
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set slack [get_property $load slack_max]
+            set key [get_full_name $load]
+            if {![string is double -strict $slack]} {
+                set slack 1e9
+            }
+            if {![dict exists $load_slack $key] || $slack < [dict get $load_slack $key]} {
+                dict set load_slack $key $slack
+            }
+        }
+    }
+}
+set ::SIGNOFF_MODE func
+read_mode_constraints
+set units [$block getDbUnitsPerMicron]
+set reroute {}
+set split_index 0
+dict for {name entry} $detoured {
+    lassign $entry driver length spread
+    set net [get_nets -of_objects $driver]
+    set critical {}
+    set free {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[dict get $load_slack [get_full_name $load]] >= $eco_split_slack} {
+            lappend free $load
+        } else {
+            lappend critical $load
+        }
+    }
+    set summary [format "%s: %.0f um of wire for pins %.0f um apart" $name $length $spread]
+    if {![llength $free] || ![llength $critical]} {
+        lappend reroute $name
+        puts "$summary, [llength $critical] critical loads of [expr {[llength $critical] + [llength $free]}]: routed again"
+        continue
+    }
+    # The registers are held with the clock network; the buffer goes on their data pins only
+    set held {}
+    foreach pin [concat [list $driver] $free] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[$inst isDoNotTouch]} {
+            lappend held [get_cells -of_objects $pin]
+            unset_dont_touch [lindex $held end]
+        }
+    }
+    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
+    insert_buffer -buffer_cell $eco_split_buffer -load_pins $free \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -buffer_name eco_split_${round}_$split_index -net_name eco_split_net_${round}_$split_index
+    foreach cell $held {
+        set_dont_touch $cell
+    }
+    puts "$summary: [llength $free] loads with at least $eco_split_slack ns of setup slack behind eco_split_${round}_$split_index, [llength $critical] left on the net"
+    incr split_index
+}
+puts "[dict size $detoured] detoured nets on paths within $setup_margin ns of setup: $split_index split, [llength $reroute] routed again"
+
+# The tool reads a routed design's wires as the parasitics of every net and gives a net
+# that the repair changes none: on r25's final database a pin swap left its nets with no
+# wire capacitance and read 0.155 ns of setup that no routing gives. While it repairs, the
+# nets it changes are estimated from placement at the flow's corner scaling, and every
+# other net keeps its extracted parasitics; the design is shown to it as unrouted, which is
+# all that picks its parasitics source.
+proc repair_with_estimates {args} {
+    est::set_parasitics_src placement
+    rename ::design_is_routed ::eco_tool_design_is_routed
+    proc ::design_is_routed {args} {
+        return 0
+    }
+    set status [catch {uplevel 1 $args} result options]
+    rename ::design_is_routed {}
+    rename ::eco_tool_design_is_routed ::design_is_routed
+    return -options $options $result
+}
+
 step "Repair on the extracted parasitics"
 remove_fillers
 global_route -start_incremental
+est::set_parasitics_src placement
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 upsize_slew_drivers $report_dir/5_eco${round}_slew.rpt
-repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup,swap -max_passes 100
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes 100
+repair_with_estimates repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup,swap -max_passes 100
+repair_with_estimates repair_timing -setup -setup_margin $eco_setup_margin -max_passes 100
 # Hold repair buffers a register's output, which a held register refuses (RSZ-3009), so
 # the registers are free while it runs; it never resizes them, and the pin check below
 # would stop the stage if it did
@@ -190,7 +409,7 @@ foreach name $clock_sinks {
 foreach mode {func shift} {
     set ::SIGNOFF_MODE $mode
     read_mode_constraints
-    if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1} message]} {
+    if {[catch {repair_with_estimates repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 1} message]} {
         puts "ECO round $round: hold repair in $mode mode stopped: $message"
     }
 }
@@ -212,11 +431,9 @@ foreach inst [$block getInsts] {
     }
 }
 puts "[llength $changed_cells] cells new or resized"
-if {![llength $changed_cells]} {
+if {![llength $changed_cells] && ![llength $reroute]} {
     puts "ECO round $round: the repair changed nothing, so the misses stand"
-    file copy -force $in_odb $out_odb
-    set out [open $out_odb.stuck w]
-    close $out
+    close [open $out_odb.stuck w]
     exit
 }
 detailed_placement
@@ -251,6 +468,14 @@ foreach net [$block getNets] {
     }
 }
 puts "[llength $touched] nets changed"
+foreach name $reroute {
+    set net [$block findNet $name]
+    if {$name ni $touched && [$net getWire] ne "NULL"} {
+        lappend touched $name
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "[llength $touched] nets routed again, the detoured ones among them"
 
 set units [$block getDbUnitsPerMicron]
 set reach [expr {round(2.0 * $units)}]
