@@ -11,9 +11,9 @@ set best_odb $::env(ECO_BEST)
 set repair_round $::env(ECO_REPAIR)
 
 # A net on a path within the flow's repair margin is detoured when its wire is longer than
-# twice the half perimeter of its pins plus 100 um. In r25's final database 22 of 86,340
-# signal nets were, among them the launching flop's output on every setup miss: 889 um of
-# wire for pins 267 um apart, round a scan input 163 um away.
+# twice the half perimeter of its pins plus 100 um. In r25 the launching flop's output on
+# every setup miss was: 884 um of wire after detailed routing for pins 283 um apart, taken
+# round to a scan input 163 um from the flop.
 set eco_detour_ratio 2.0
 set eco_detour_excess 100.0
 # Loads with at least this much setup slack in both modes go behind a buffer beside the driver
@@ -277,9 +277,14 @@ foreach net [$block getNets] {
     set pins_before([$net getName]) [net_pins $net]
 }
 
+# The incremental global route starts before any change, so that it routes every net that
+# the split and the repair make or change, and the router has guides for each
+remove_fillers
+global_route -start_incremental
+
 # A detoured net on a path within the repair margin keeps only its critical loads: the
 # others go behind a buffer beside the driver, which takes the long wire off the path. A
-# net whose loads are all critical is routed again.
+# net whose loads are all critical is left as routed.
 step "Split the detoured nets on paths within the repair margin"
 set detoured [dict create]
 set checked [dict create]
@@ -333,8 +338,8 @@ foreach mode {func shift} {
 set ::SIGNOFF_MODE func
 read_mode_constraints
 set units [$block getDbUnitsPerMicron]
-set reroute {}
 set split_index 0
+set unsplit 0
 dict for {name entry} $detoured {
     lassign $entry driver length spread
     set net [get_nets -of_objects $driver]
@@ -349,8 +354,8 @@ dict for {name entry} $detoured {
     }
     set summary [format "%s: %.0f um of wire for pins %.0f um apart" $name $length $spread]
     if {![llength $free] || ![llength $critical]} {
-        lappend reroute $name
-        puts "$summary, [llength $critical] critical loads of [expr {[llength $critical] + [llength $free]}]: routed again"
+        puts "$summary, [llength $critical] critical loads of [expr {[llength $critical] + [llength $free]}]: left as routed"
+        incr unsplit
         continue
     }
     # The registers are held with the clock network; the buffer goes on their data pins only
@@ -372,7 +377,7 @@ dict for {name entry} $detoured {
     puts "$summary: [llength $free] loads with at least $eco_split_slack ns of setup slack behind eco_split_${round}_$split_index, [llength $critical] left on the net"
     incr split_index
 }
-puts "[dict size $detoured] detoured nets on paths within $setup_margin ns of setup: $split_index split, [llength $reroute] routed again"
+puts "[dict size $detoured] detoured nets on paths within $setup_margin ns of setup: $split_index split, $unsplit left as routed"
 
 # The tool reads a routed design's wires as the parasitics of every net and gives a net
 # that the repair changes none: on r25's final database a pin swap left its nets with no
@@ -393,8 +398,6 @@ proc repair_with_estimates {args} {
 }
 
 step "Repair on the extracted parasitics"
-remove_fillers
-global_route -start_incremental
 est::set_parasitics_src placement
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 upsize_slew_drivers $report_dir/5_eco${round}_slew.rpt
@@ -431,7 +434,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "[llength $changed_cells] cells new or resized"
-if {![llength $changed_cells] && ![llength $reroute]} {
+if {![llength $changed_cells]} {
     puts "ECO round $round: the repair changed nothing, so the misses stand"
     close [open $out_odb.stuck w]
     exit
@@ -468,14 +471,6 @@ foreach net [$block getNets] {
     }
 }
 puts "[llength $touched] nets changed"
-foreach name $reroute {
-    set net [$block findNet $name]
-    if {$name ni $touched && [$net getWire] ne "NULL"} {
-        lappend touched $name
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "[llength $touched] nets routed again, the detoured ones among them"
 
 set units [$block getDbUnitsPerMicron]
 set reach [expr {round(2.0 * $units)}]
@@ -541,6 +536,13 @@ foreach line [split [read $in] "\n"] {
 }
 close $in
 puts "ECO round $round: $markers router violations left"
+
+# Every net with more than one pin has a wire. In r26's first attempt the net of a split
+# buffer made before the incremental global route started got no guide and no wire, which
+# the round's own timing did not show and sign-off's parasitics check did.
+if {![design_is_routed -verbose]} {
+    error "ECO round $round: nets without a wire after routing"
+}
 
 # Report every clock net whose wires the router changed
 step "Compare the clock wires"
