@@ -512,3 +512,27 @@ it. Hold is at the fast corner and is not judged before the tree. Overflow is gl
      - 0 (router, DRC)
      - 1,478,542 (sign-off)
      - ``r25.rst``
+   * - r26
+     - routed ECO at ``a91f23c`` on ``r25``'s ``5_route.odb``, views at
+       ``eb4ccd5``
+     - ``make eco``, ``make views``; ``make signoff`` stopped after its first
+       checks: parasitics failed on a split buffer's net left without a wire
+     - +0.077 (own extraction, func; shift +0.726)
+     - 0.000
+     - +0.061
+     - 0
+     - 0 (router)
+     - not read
+     - ``r27.rst``
+   * - r27
+     - routed ECO at ``a50dd97`` on ``r25``'s ``5_route.odb``, views at
+       ``e5e72c2``; release run at ``288d312``
+     - ``make signoff``, complete; SIGNOFF PASS, 30 passed, lock compared,
+       ``signoff/pending`` empty
+     - +0.077 sign-off (func; shift +0.726); -0.044 before the routed ECO
+     - 0.000
+     - +0.061
+     - 0
+     - 0 (router, DRC)
+     - 1,478,576 (sign-off)
+     - ``r27.rst``
