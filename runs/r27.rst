@@ -23,11 +23,13 @@ Read on ``r25``'s final database with sign-off's extraction:
   wire after detailed routing, 889 um at the end, for pins 283 um apart: the
   branch to its scan input load ``u_metrics.rdata[29]/SCD``, 163 um south of
   the flop, ran 330 um west on Metal5 to x = 1,337 um, down Metal4 and 330 um
-  back. The net read 0.188 pF (193 fF with the pins) at 0.63 ns of slew; a
+  back. Its driver saw 193 fF at 0.63 ns of slew (177 fF of it wire); a
   placement estimate of the same net reads 65 fF.
 - The tree rule of ``4479ef9`` (``rehang_far_clock_sinks``) moved three
   trellis registers and gave one its own buffer, none of them on this path or
-  on the branches that clock its two flops. The 0.476 ns of skew against the
+  on the nets that clock its two flops (``clknet_leaf_205_trellis_clk`` under
+  ``clknet_7_108__leaf_trellis_clk``, ``clknet_leaf_98_trellis_clk`` under
+  ``clknet_7_31__leaf_trellis_clk``). The 0.476 ns of skew against the
   path is the tree builder's: the branch under ``clkbuf_3_6_0_trellis_clk``
   arrives about 0.15 ns after the rest of ``trellis_clk`` (leaf buffers 1.82
   to 2.12 ns at slow, late), and the launching flop hangs under it, as in
